@@ -42,12 +42,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The scan enable is held low in functional operation and high in shift, so
-# neither mode times a path from it (its fanout reaches every flop).
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} else {
-  set_case_analysis 0 [get_ports scan_en]
+# Sign-off holds the scan enable low in functional operation and high in
+# shift. The flow (no SIGNOFF_MODE) leaves it free, so that the shift paths
+# get hold repair and the enable gets its buffer tree.
+if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
+  if {$mode eq "shift"} {
+    set_case_analysis 1 [get_ports scan_en]
+  } else {
+    set_case_analysis 0 [get_ports scan_en]
+  }
 }
 
 # drivers and loads

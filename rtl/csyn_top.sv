@@ -106,6 +106,24 @@ module csyn_top (
     .drain_reset_n (drain_reset_n)
   );
 
+  // Reset copies beside the dispatcher and the register block. Each samples the
+  // port as rst_q does, so it equals rst_q in every cycle, and rst_q's long net
+  // stays out of the dispatch path.
+  logic dispatcher_rst_q;
+  logic register_rst_q;
+
+  csyn_pipe #(.DEPTH(1), .WIDTH(1)) u_dispatcher_reset (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (dispatcher_rst_q)
+  );
+
+  csyn_pipe #(.DEPTH(1), .WIDTH(1)) u_register_reset (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (register_rst_q)
+  );
+
   csyn_top_timebase u_timebase (
     .clk             (clk),
     .rst_n           (rst_q),
@@ -154,7 +172,7 @@ module csyn_top (
 
   csyn_top_dispatcher u_dispatcher (
     .clk            (clk),
-    .rst_n          (rst_q),
+    .rst_n          (dispatcher_rst_q),
     .drain_reset_n  (drain_reset_n),
     .scan_en        (scan_en),
     .head_record    (head_record),
@@ -223,7 +241,7 @@ module csyn_top (
   csyn_top_registers u_registers (
     .clk            (clk),
     .rst_n          (register_reset_n),
-    .clk_reset_n    (rst_q),
+    .clk_reset_n    (register_rst_q),
     .scan_en        (scan_en),
     .phase_toggle   (phase_toggle),
     .access_valid   (access_valid),

@@ -76,6 +76,7 @@ module csyn_top_registers (
   logic        select_offset;
   logic [31:0] content [64];
   logic [31:0] read_word;
+  logic [31:0] writable_word;
   logic [31:0] merged;
   logic [31:0] clipped;
   logic [63:0] write_strobe;
@@ -145,9 +146,18 @@ module csyn_top_registers (
 
   // Write word, built in the cycle before the access from the addressed register's
   // content. Nothing else writes GAIN or OFFSET, so that content is still current.
+  // Only they take writes, so the merge reads them alone and not the whole read mux.
+  always_comb begin
+    writable_word = '0;
+    for (int s = 0; s < 8; s++) begin
+      writable_word = writable_word | ({32{select[GAIN0 + s]}} & {16'd0, gain_word[s]});
+      writable_word = writable_word | ({32{select[OFFSET0 + s]}} & offset_word[s]);
+    end
+  end
+
   always_comb
     for (int b = 0; b < 4; b++)
-      merged[8*b +: 8] = access_wstrb[b] ? access_wdata[8*b +: 8] : read_word[8*b +: 8];
+      merged[8*b +: 8] = access_wstrb[b] ? access_wdata[8*b +: 8] : writable_word[8*b +: 8];
 
   always_comb
     if ($signed(merged) > OFFSET_MAX)

@@ -1,6 +1,6 @@
 # csyn_top on asap7, eight hardened csyn_slice instances
 
-TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 TOP_FLOW := $(TOP_ROOT)/flow/top
 
 export DESIGN_NAME = csyn_top
@@ -77,12 +77,18 @@ export TOP_PIN_LAYER_V = M5
 export IO_PLACER_H = $(TOP_PIN_LAYER_H)
 export IO_PLACER_V = $(TOP_PIN_LAYER_V)
 
-# placement
+# placement, with the wire stages anchored in the center channel
 export PLACE_DENSITY = 0.55
-export POST_DETAIL_PLACE_TCL = $(TOP_ROOT)/flow/common/detail_place.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/anchors.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
-# clock tree and the repair after it, where the port budgets follow the tree
+# clock tree: a drawn trunk and H to four taps, the tree builder below them,
+# then the repair after it, where the port budgets follow the tree
+export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
+export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
+export TOP_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 20
