@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OR_SEED=7 \
 	OR_ARGS=
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-picture top-timing top-trial top-early top-early-synth top-clean
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-timing top-trial top-early top-early-synth top-clean
 
 # Abstract of the placed slice, one session a corner. The placed slice is
 # not a prerequisite, so that building the top never reruns the slice flow:
@@ -66,6 +66,26 @@ top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb
 	$(TOP_ORFS) do-place
 top-place: $(TOP_RESULTS)/3_place.odb
+
+# drawn trunk and H, the tree below the taps, aclk balance and repair
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(addprefix $(TOP_ROOT)/flow/top/,clock_tree.tcl cts.tcl)
+	$(TOP_ORFS) do-cts
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# global route, judged before the detailed route starts
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) do-grt
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# fill, final report, netlist and GDS
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/top/final_report.tcl
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+top-final: $(TOP_RESULTS)/6_final.gds
 
 # layout picture and timing of the placed top
 $(TOP_REPORTS)/top_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/top/picture.py
