@@ -51,6 +51,10 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   } else {
     set_case_analysis 0 [get_ports scan_en]
   }
+} else {
+  # Setup from the enable is met in shift at 5 ns, which sign-off times.
+  # At 1 ns its 5,000 endpoints would steer the placer and the repair.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # drivers and loads

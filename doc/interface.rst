@@ -391,9 +391,10 @@ even if another epoch comes between the reads. FRAME_TIME_LO and TIME_LO hold
 their high words the same way. The holding registers are 0 after reset.
 
 OFFSET. A write clips the value, stores it, and queues a SLICE record for
-slice ``s`` and channel 0. The queued record leaves the dispatcher in the
-first cycle in which the bus is free and no scheduled record is due, and then
-takes effect as in Record timing. A second OFFSET write to the same slice
+slice ``s`` and channel 0. For a write performed in cycle ``T_w``, the queued
+record's first beat leaves the dispatcher in the first cycle at or after
+``T_w + 2`` in which the bus is free and no scheduled record is due, and the
+record then takes effect as in Record timing. A second OFFSET write to the same slice
 before the first has left replaces it.
 
 GAIN. A write performed in cycle ``T_w`` applies to the samples that leave the

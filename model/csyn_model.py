@@ -20,6 +20,7 @@ ACCEPT_DELAY = 3
 RECORD_BEATS = 4
 UPDATE_ENTRIES = 4
 GAIN_DELAY = 8
+OFFSET_DELAY = 2
 
 # internal latencies the specification leaves open, see Top
 FIRST_DISPATCH = 96
@@ -391,9 +392,9 @@ class Top:
                 due = max(earliest, rec["V"] - RELEASE_LEAD)
 
             if pending:
-                leave = max(bus, min(offsets[k][0] + 1 for k in pending))
+                leave = max(bus, min(offsets[k][0] + OFFSET_DELAY for k in pending))
                 if due is None or leave < due:
-                    ready = [k for k in pending if offsets[k][0] + 1 <= leave]
+                    ready = [k for k in pending if offsets[k][0] + OFFSET_DELAY <= leave]
                     slice_index = min(offsets[k][2] for k in ready)
                     chosen = [k for k in ready if offsets[k][2] == slice_index]
                     for k in chosen:

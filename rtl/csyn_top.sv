@@ -81,8 +81,6 @@ module csyn_top (
   logic [127:0] gain;
   logic [255:0] offset_value;
   logic [7:0]   offset_pending;
-  logic [7:0]   offset_write;
-  logic [31:0]  write_value;
   logic [7:0]   offset_take;
   logic         stream_valid;
 
@@ -180,9 +178,7 @@ module csyn_top (
     .due_slice      (due_slice),
     .take           (take),
     .offset_pending (offset_pending),
-    .offset_write   (offset_write),
     .offset_value   (offset_value),
-    .write_value    (write_value),
     .offset_take    (offset_take),
     .credit_pulse   (credit_pulse),
     .granted        (granted),
@@ -264,8 +260,6 @@ module csyn_top (
     .gain           (gain),
     .offset_value   (offset_value),
     .offset_pending (offset_pending),
-    .offset_write   (offset_write),
-    .write_value    (write_value),
     .offset_take    (offset_take)
   );
 

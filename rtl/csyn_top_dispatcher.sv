@@ -12,9 +12,7 @@ module csyn_top_dispatcher (
   input  logic [2:0]    due_slice,
   output logic          take,
   input  logic [7:0]    offset_pending,
-  input  logic [7:0]    offset_write,
   input  logic [255:0]  offset_value,
-  input  logic [31:0]   write_value,
   output logic [7:0]    offset_take,
   input  logic [7:0]    credit_pulse,
   output logic          granted,
@@ -81,7 +79,10 @@ module csyn_top_dispatcher (
   assign bus_free_next = !sending || beat == 2'd3;
   assign take = due && bus_free_next && credit_available[due_slice];
 
-  assign offset_ready = (offset_pending | offset_write) & credit_available;
+  // Queued SLICE records come from registers only: the register block sits
+  // at the far end of the band, too far for its write strobe to reach the
+  // arbitration in the same cycle.
+  assign offset_ready = offset_pending & credit_available;
   assign offset_select = offset_ready & (~offset_ready + 8'd1);
   assign offset_go = bus_free_next && !due && offset_ready != '0;
   assign go = take || offset_go;
@@ -90,7 +91,7 @@ module csyn_top_dispatcher (
     offset_word = '0;
     offset_slice = '0;
     for (int s = 0; s < 8; s++) begin
-      offset_word = offset_word | ({32{offset_select[s]}} & (offset_write[s] ? write_value : offset_value[32*s +: 32]));
+      offset_word = offset_word | ({32{offset_select[s]}} & offset_value[32*s +: 32]);
       offset_slice = offset_slice | ({3{offset_select[s]}} & 3'(s));
     end
   end

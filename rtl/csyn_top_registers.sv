@@ -30,8 +30,6 @@ module csyn_top_registers (
   output logic [127:0] gain,
   output logic [255:0] offset_value,
   output logic [7:0]   offset_pending,
-  output logic [7:0]   offset_write,
-  output logic [31:0]  write_value,
   input  logic [7:0]   offset_take
 );
 
@@ -78,6 +76,8 @@ module csyn_top_registers (
   logic [31:0] read_word;
   logic [31:0] writable_word;
   logic [31:0] merged;
+  logic [31:0] write_value;
+  logic [7:0]  offset_write;
   logic [31:0] clipped;
   logic [63:0] write_strobe;
   logic [63:0] read_strobe;
@@ -228,12 +228,13 @@ module csyn_top_registers (
     assign offset_write[s] = write_strobe[OFFSET0 + s];
   end
 
-  // SLICE record queue, one slot per slice
+  // SLICE record queue, one slot per slice. The dispatcher sees a write from
+  // the next cycle, and a write in the cycle of a take queues the slice again.
   always_ff @(posedge clk)
     if (!rst_n)
       offset_pending <= '0;
     else
-      offset_pending <= (offset_pending | offset_write) & ~offset_take;
+      offset_pending <= (offset_pending & ~offset_take) | offset_write;
 
   // counters
   always_ff @(posedge clk)

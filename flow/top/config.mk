@@ -81,6 +81,13 @@ export IO_PLACER_V = $(TOP_PIN_LAYER_V)
 export PLACE_DENSITY = 0.55
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/anchors.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/detail_place.tcl
+
+# Own scan chains 0 to 7 by location, one of them for the s_axil_aclk
+# registers; the slices' chains pass through the RTL to their ports.
+export POST_GLOBAL_PLACE_TCL = $(TOP_ROOT)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_DOMAIN_CHAINS = clk 7 s_axil_aclk 1
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_REPORT_METRICS = 1
 
 # clock tree: a drawn trunk and H to four taps, the tree builder below them,
@@ -92,6 +99,11 @@ export TOP_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# GDS: the slices' layout from the slice build; its SRAM cells are empty
+TOP_SLICE_GDS ?= $(TOP_ROOT)/build/slice/results/6_final.gds
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fake.*
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report.tcl
