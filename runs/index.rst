@@ -120,6 +120,28 @@ the placed database.
      - not meaningful
      - 0
      - not run
+   * - :doc:`top-place <top_place>` a
+     - 5410026, anchors
+     - placement
+     - 443.88 x 294.16
+     - 
+     - 
+     - -226.7 (own paths)
+     - -13,339 (own paths)
+     - not meaningful
+     - not run
+     - not run
+   * - :doc:`top-place <top_place>` d
+     - f644ea2
+     - placement
+     - 443.88 x 294.16
+     - 42,192 own (with taps)
+     - 5,247
+     - -114.6 (own paths, scan ports); register to register met
+     - -364 (own paths)
+     - not meaningful
+     - not run
+     - not run
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.
