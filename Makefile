@@ -4,6 +4,7 @@ PYTHON ?= python3
 
 include flow/slice.mk
 include flow/top.mk
+include tests/verify.mk
 
 .PHONY: views tables cases model-test bench early check-floorplan check-floorplan-slice check-floorplan-top \
 	mutants ci signoff signoff-slice signoff-top
@@ -32,8 +33,10 @@ bench: views
 	signoff run signoff/slice.toml --only lock,design,bench --out build/signoff_bench_slice
 	signoff run signoff/top.toml --only lock,design,bench --out build/signoff_bench_top
 
-# constraints and taps: the slice as placed, the top on its netlist
-early: slice-early top-early-synth
+# constraints and taps: the slice as placed, the top on its netlist, which is
+# synthesized in a folder of its own on the abstract of the placed slice
+early: slice-early
+	$(MAKE) top-early-synth TOP_BUILD=$(CURDIR)/build/top_early TOP_SLICE_VIEWS=$(CURDIR)/build/top_early/slice_views
 
 # floorplan and scan targets on the placed levels; CHAINS=1 once the chains are stitched
 CHAINS ?= 0
@@ -54,7 +57,7 @@ mutants:
 	signoff run signoff/top.toml --only mutants --out build/signoff_mutants_top
 
 # what .ci/run calls: the benches, the slice placed and held to its checks, early sign-off
-ci: model-test bench slice-place check-floorplan early $(if $(filter 1,$(MUTANTS)),mutants)
+ci: model-test bench coverage four-state slice-place check-floorplan early $(if $(filter 1,$(MUTANTS)),mutants)
 
 # Full rebuild and sign-off of every level. The flows stop at placement for
 # now, so these fail until clock tree, routing and views exist.

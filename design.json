@@ -83,7 +83,9 @@
       "+test=navigation",
       "+test=codes",
       "+test=offset",
-      "+test=gain"
+      "+test=gain",
+      "+test=saturation",
+      "+test=time_base"
     ]
   },
   "spec": "doc/spec.rst",

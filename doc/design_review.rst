@@ -6,7 +6,9 @@ reviewers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. A second review of the plan added
 cases C1 to C5. Each row gives the failing case, its severity, the fix now in
 the specification (or the reason for none) and the test or run that covers
-it. Bench runs are named as in ``design.json`` (``+test=NAME``).
+it. Top bench runs are named as in ``design.json`` (``+test=NAME``), slice
+bench runs as in ``designs/slice.json``, and sign-off checks by their names in
+``signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +28,8 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        disabled channel reads no navigation word. Credits and
        ``s_axis_scn_tready`` wait for round 0.
      - ``reset_clk`` (reset in mid-traffic with all channels on, output equal
-       to the model's cleared output); gate-level runs from random starts; the
-       four-state run
+       to the model's cleared output); slice ``reset``; ``gatesim`` (every run
+       on both netlists from random starts, not run yet); ``make four-state``
    * - DR-2
      - A 32-bit code phase that holds the chip index leaves 21 to 23 fraction
        bits, so C/A at zero Doppler runs 5.4 chip/s slow.
@@ -36,8 +38,8 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        fraction of a chip and the code rate a 22-bit offset from the nominal
        rate (0.21 cm/s step or finer for every signal).
      - ``codes`` (each signal at constant Doppler across code epochs and
-       symbol boundaries, against the model); model unit tests of the code
-       periods
+       symbol boundaries, against the model); slice ``codes``; model test
+       ``test_code_periods_glonass_and_b1i``
    * - DR-3
      - With a 32-bit frequency word the smallest high-dynamics term is 909
        kHz/s, so a 10 g profile rounds to zero.
@@ -56,7 +58,8 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        effect at its channel's first visit at or after its apply time, and the
        scheduler releases it 40 cycles ahead.
      - ``schedule`` (two channels, one apply time, their stated visits; epochs
-       at different cycles; a burst over the bus capacity counted late)
+       at different cycles; a burst over the bus capacity counted late);
+       ``time_base`` (records applied across T = 2^19)
    * - DR-5
      - A time base reloaded with the time of week steps back at the week
        rollover, so queued records look a week away or already late.
@@ -70,8 +73,8 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - serious
      - Every clock gate's enable includes its domain's reset, inside the
        clock-gate wrapper.
-     - ``reset_clk`` and ``reset_axi`` on RTL and on both netlists (gate-level
-       runs)
+     - ``reset_clk``, ``reset_axi`` and slice ``reset`` on RTL; on both
+       netlists in ``gatesim`` (not run yet)
    * - DR-7
      - A credit or a sample sent just before a slice's reset arrives after the
        top's counters were cleared.
@@ -87,7 +90,7 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - While the staging register holds a complete word, later NAV records
        stay in their buffer entries (see C2).
      - ``navigation`` (back-to-back words for different channels, read back
-       through the data bits)
+       through the data bits); slice ``nav``
    * - DR-9
      - The 84 um navigation store and a 60 um context stack could not share a
        column, and the outline gave 49% and 46% utilization.
@@ -95,7 +98,7 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - Utilization is taken over the core less macros, halos and blockages,
        closed pockets are blockages, and the outline comes from the trial
        placement.
-     - floorplan check in CI; trial placement picture in ``runs/``
+     - ``make check-floorplan`` in CI; trial placement picture in ``runs/``
    * - DR-10
      - Sign-off adds the specification's macro power to the Liberty's own,
        and the fake views state 1.345 pJ per clock edge, so a register file
@@ -103,20 +106,21 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - serious
      - The flow and sign-off read run-time copies of the macro views without
        internal power.
-     - slice power report (1.2 and 3.0 mW per macro)
+     - ``power`` at the slice (1.2 and 3.0 mW per macro, not run yet)
    * - DR-11
      - One source point per 50 um bump reads 2.4 to 3.0% of drop in the top,
        over its share.
      - serious
      - 0.5% for the slice and 2.5% for the top, each bump modelled as points
        on the straps under its pad.
-     - ``ir`` at both levels with the stated feed
+     - ``ir`` at both levels with the stated feed (not run yet)
    * - DR-12
      - A stage added in the revision moves every sample by 1 ns against the
        base calibration.
      - minor
      - The base already has the stage, as a pass-through register.
-     - same latency figure from both revisions' benches
+     - every top run compares word ``r`` at ``T = 110 + r`` (``workload``
+       and the others); the revision's bench (not built yet)
    * - DR-13
      - Write data was accepted during ``rst_n`` and lost with OKAY.
      - minor
@@ -135,7 +139,8 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
        ``s_axil_aclk`` edge falls, so a strobe was lost or seen twice.
      - minor
      - A toggle register in the ``s_axil_aclk`` domain gives the phase.
-     - ``registers`` (accesses at every phase)
+     - ``registers`` and ``gain`` (accesses at both phases of
+       ``s_axil_aclk`` against T)
    * - DR-16
      - A 64-bit capture read as two words across a new capture was off by
        2^32 ns.
@@ -148,7 +153,8 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - minor
      - ``clk`` and ``rst_n`` sit in the middle vertical channel of the slice
        array.
-     - floorplan check (pin sides and positions)
+     - ``make check-floorplan-top`` (pin sides, ``clk`` and ``rst_n`` in the
+       middle channel)
    * - DR-18
      - S was to be chosen on a synthesis count against a placed target.
      - minor
@@ -158,7 +164,7 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - The shipped SRAM models OR writes or have the wrong ports.
      - minor
      - The project's own models with the Liberty's pins and plain overwrite.
-     - ``navigation`` (a rewritten word gives the new data)
+     - ``navigation`` (a rewritten word gives the new data); slice ``nav``
    * - C1
      - The code rate had no fraction bits, so the high-dynamics term never
        moved the code rate (at 2,000 Hz/s a C/A visit adds 0.02 of a step).
@@ -175,14 +181,16 @@ it. Bench runs are named as in ``design.json`` (``+test=NAME``).
      - A NAV credit returns when the record enters staging, a complete staged
        word holds later NAV records in their entries, and a half for another
        word discards a staged half (status bit 2), so nothing can hang.
-     - ``navigation`` (back-to-back words; interleaved halves)
+     - ``navigation`` (back-to-back words; interleaved halves in every
+       slice); slice ``nav``
    * - C3
      - Paths between ``clk`` and ``s_axil_aclk`` had no allowance for skew
        between the two clock pins, which SoC timing cannot see.
      - serious
      - Integration may add at most 20 ps between the pins, and the SDC adds it
        to the uncertainty between the two clocks.
-     - inter-clock setup and hold in ``timing``; integration notes
+     - ``slack`` (inter-clock setup and hold, not run yet); integration
+       notes
    * - C4
      - The host could pair one epoch's time of week with the next epoch's time
        base.

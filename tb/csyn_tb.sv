@@ -20,7 +20,7 @@ module csyn_tb;
   localparam int CH_B = 4;
   localparam int CH_R = 5;
 
-  localparam int JTX_DEPTH = 65536;
+  localparam int JTX_DEPTH = 1 << 20;
   localparam int CTL_DEPTH = 8192;
   localparam int REC_DEPTH = 8192;
   localparam int AXI_DEPTH = 4096;

@@ -56,7 +56,7 @@ RO_REGISTERS = [ID, CONFIG, STATUS, FLAGS, REC_ACCEPTED, REC_LATE, EPOCH_COUNT, 
                 EPOCH_TIME_LO, EPOCH_TIME_HI, FRAME_TIME_LO, FRAME_TIME_HI, TIME_LO, TIME_HI]
 MAPPED = set(RW_REGISTERS) | set(RO_REGISTERS)
 
-OFFSET_MAX = model.OFFSET_MAX[4]
+OFFSET_MAX = model.OFFSET_MAX[Top().S]
 D = model.VISIT_OFFSET
 # a reset lets the dut's outputs settle for this many cycles of rst_q low before they are checked
 RESET_GRACE = 4
@@ -162,6 +162,7 @@ class Case:
         self.end_cycle = None
         self.masked_reads = 0
         self.strict = False
+        self.jtx_windows = None
 
     # plan
 
@@ -608,8 +609,11 @@ class Case:
         entries = self.jtx()
         with open(f"{prefix}_jtx.hex", "w") as out:
             out.write(HEADER + "\n")
-            out.write("\n".join(f"{int(v):09x}" for v in entries))
-            out.write("\n")
+            for first, last in self.jtx_windows or [(0, len(entries))]:
+                if first:
+                    out.write(f"@{first:x}\n")
+                out.write("\n".join(f"{int(v):09x}" for v in entries[first:last]))
+                out.write("\n")
         with open(f"{prefix}_ctl.hex", "w") as out:
             out.write(HEADER + "\n")
             for cycle, kind, value in sorted(self.events, key=lambda item: item[0]):
@@ -696,7 +700,8 @@ def send(segment, visit, s, c, kind, payload, lead=44, note=""):
 def stream(segment, items, t0, lead=44, per_slice=2, spacing=4):
     """Sends (slice, channel, type, payload) items at bus rate, each at a visit of its channel from t0 on.
 
-    Items of one slice and channel keep their order. Returns each item's visit and the time after the last.
+    A payload may be a function of the visit. Items of one slice and channel keep their order. Returns each
+    item's visit and the time after the last.
     """
     queues = {c: [] for c in range(64)}
     for k, item in enumerate(items):
@@ -722,7 +727,8 @@ def stream(segment, items, t0, lead=44, per_slice=2, spacing=4):
                     recent.append((s, visit))
                     last = visit
                     remaining -= 1
-                    send(segment, visit, s, c, items[k][2], items[k][3], lead)
+                    payload = items[k][3]
+                    send(segment, visit, s, c, items[k][2], payload(visit) if callable(payload) else payload, lead)
                     break
         visit += 1
     return visits, last + spacing
@@ -1015,7 +1021,32 @@ def case_schedule():
     send(segment, visit, 2, 33, CHANNEL, channel(200, 0, 1), lead=50, note="same visit, first")
     send(segment, visit, 2, 33, CHANNEL, channel(17, 0, 1), lead=46, note="same visit, second")
     case.read(segment.cycle(visit + 100), REC_LATE)
-    case.finish(segment.cycle(visit + 400))
+
+    # The same in every slice, behind none, one and two records for other channels, so that the pair
+    # takes update entries 0 and 1, 1 and 2, or 2 and 3. Behind other records the pair is two CODE
+    # records, whose last beat (count and data bits) must survive the beats that pass meanwhile.
+    t = visit + 200
+    for ahead in range(3):
+        for s in range(8):
+            c = 10 + 7 * s
+            visit = visit_at_or_after(c, t)
+            for k in range(ahead):
+                other = c - 3 - 2 * k
+                send(segment, visit_at_or_after(other, visit - 40), s, other, CHANNEL, channel(90 + k, 0, 1),
+                     lead=58 - 2 * k, note=f"ahead of pair {s}")
+            if ahead == 0:
+                first = channel(40 + 20 * s, 0, 1)
+                second = channel(230 - 20 * s, 0, 1)
+            else:
+                g1, g2 = lfsr_states(0, 0x3FF, 100 + 37 * s)
+                first = code(0, 0x3FF, g1, g2, symbol=5, period_count=3 + ahead, current_bit=1, next_bit=1)
+                second = code(0, 0x3FF, g2, g1, symbol=9, period_count=1, current_bit=0, next_bit=0)
+            kind = CHANNEL if ahead == 0 else CODE
+            send(segment, visit, s, c, kind, first, lead=50, note=f"pair {s}, first")
+            send(segment, visit, s, c, kind, second, lead=46, note=f"pair {s}, second")
+            t = visit + 32
+    case.read(segment.cycle(t + 100), REC_LATE)
+    case.finish(segment.cycle(t + 400))
     case.build()
     late = [rec for rec in burst if rec.model["late"]]
     if len(late) < 4:
@@ -1036,6 +1067,71 @@ def probe(segment, visit, s, c, signal, g2_start, symbol, current, lead=44):
     payload = code(signal, g2_start, g1, g2, symbol, SYMBOL_PERIOD[signal] - 1, current, current)
     send(segment, visit + 64, s, c, CODE, payload, lead, f"probe code {s}/{c}")
     return visit + 192
+
+
+def nav_every_slice(segment, rng, signal, t):
+    """Staging in every slice: whole words (high half first in odd slices), a half that a half of another
+    word discards, and every bit position of the staging register read back through the data bits."""
+    # (channel, word index) per slice; the dropped half goes to the old word, the discarding half is new
+    old = {s: (40 + s, 1) for s in range(8)}
+    new = {s: (48 + 2 * s, 3) for s in range(8)}
+    extra = {s: [(32 + s, 0), (49 + 2 * s, 2)] for s in range(8)}
+    pairs = [(s, c) for s in range(8) for c, _ in [old[s], new[s]] + extra[s]]
+    setups = {}
+    items = []
+    for s, c in pairs:
+        setups[s, c] = random_setup(rng, s, c, signal)
+        for kind in (DOPPLER, CODE, CHANNEL):
+            items.append((s, c, kind, setups[s, c]["payloads"][kind]))
+    _, t = stream(segment, items, t)
+
+    # whole words, one slice after another and one word a slice at a time
+    words = {}
+    start = t + 40
+    for w, choose in enumerate((lambda s: old[s], lambda s: extra[s][0], lambda s: extra[s][1])):
+        for s in range(8):
+            c, index = choose(s)
+            words[s, c] = rng.getrandbits(128)
+            visit = visit_at_or_after(c, start + 200 * w + 24 * s)
+            for k, half in enumerate((0, 1) if s % 2 == 0 else (1, 0)):
+                bits = words[s, c] >> (64 * half)
+                segment.record(visit - 46 + 2 * k, make_record(visit, NAV, s, c, nav(bits, half, index)),
+                               f"nav whole {s}/{c}/{half}")
+    t = start + 600 + 200
+
+    # a low half for the old word, discarded by the high half of the new word
+    for s in range(8):
+        dropped_low = rng.getrandbits(64)
+        c_old, old_index = old[s]
+        c_new, new_index = new[s]
+        words[s, c_new] = rng.getrandbits(128)
+        visit = visit_at_or_after(c_old, t + 150 * s)
+        segment.record(visit - 48, make_record(visit, NAV, s, c_old, nav(dropped_low, 0, old_index)),
+                       f"nav dropped {s}/{c_old}")
+        second = visit_at_or_after(c_new, visit + 1)
+        segment.record(visit - 44, make_record(second, NAV, s, c_new, nav(words[s, c_new] >> 64, 1, new_index)),
+                       f"nav new high {s}/{c_new}")
+        segment.record(visit - 40, make_record(second + 64, NAV, s, c_new, nav(words[s, c_new], 0, new_index)),
+                       f"nav new low {s}/{c_new}")
+        # another record waits in the freed entry while the complete word waits for its slot
+        c_beside = (c_new + 8) % 64
+        segment.record(visit - 39, make_record(visit_at_or_after(c_beside, second + 72), CHANNEL, s, c_beside,
+                                               channel(70, 0, 1)), f"beside the staged word {s}")
+    t += 150 * 8 + 250
+
+    # Every bit position of the staging register, read from one of the four words of the slice: the old
+    # word gives bits 0 to 31, the new word 32 to 63 and the other two the high half. A word that was never
+    # written, the dropped half or a wrong staged bit changes the data bit of the probe's channel.
+    ends = []
+    for j in range(32):
+        for s in range(8):
+            for k, (c, index) in enumerate([old[s], new[s]] + extra[s]):
+                position = 32 * k + j
+                symbol = (128 * index + position - 1) % 512
+                bit = (words[s, c] >> position) & 1
+                start = visit_at_or_after(c, t + 384 * j + 10 * (4 * s + k))
+                ends.append(probe(segment, start, s, c, signal, setups[s, c]["g2_start"], symbol, 1 - bit))
+    return max(ends) + 60, pairs
 
 
 def case_navigation():
@@ -1112,10 +1208,11 @@ def case_navigation():
     bit = (word_d >> ((symbol + 1) % 128)) & 1
     end_d = probe(segment, visit_at_or_after(31, t + 8), 5, 31, signal, g2d, symbol, 1 - bit)
     t = max(end_c, end_d) + 60
+    t, staging_pairs = nav_every_slice(segment, rng, signal, t)
     case.read(segment.cycle(t), FLAGS)
     case.read(segment.cycle(t + 10), REC_ACCEPTED)
     case.finish(segment.cycle(t + 300))
-    for s, c in pairs:
+    for s, c in pairs + staging_pairs:
         segment.top.trace(s, c)
     case.build()
     check_lateness(case)
@@ -1127,6 +1224,13 @@ def case_codes():
     rng = case.rng
     segment = case.start()
     segment.frame(10)
+
+    # The first records after reset fill the ingress queue from its first entry. The second one is a
+    # B1I CODE record whose count e = 1 selects a Neumann-Hoffman bit that e = 5 would invert.
+    visit = visit_at_or_after(40, 150)
+    g2_start = model.g2_start_for_prn(3, 17)
+    segment.record(100, make_record(visit, CHANNEL, 1, 40, channel(200, 0, 1)), "queue head")
+    segment.record(101, make_record(visit + 64, CODE, 1, 40, code(3, g2_start, period_count=1)), "queue entry 0")
     chips = {0: [3, 4], 1: [3, 5], 2: [2, 3], 3: [5, 8]}
     boundary_pairs = set()
     slots = [-7, -3, 0, 6]
@@ -1186,9 +1290,9 @@ def case_offset():
         case.write(segment.cycle(visit - 36), OFFSET + 4 * s, value & 0xFFFFFFFF, note=f"offset {s}")
         case.read(segment.cycle(visit - 20), OFFSET + 4 * s)
         t = visit + 64
-    # writes whose record must leave in the first cycle after the access cycle: one just in time for the
-    # visit of channel 0 nine cycles later, one a cycle too late for it
-    for s, before in ((7, 11), (5, 9)):
+    # writes whose record must leave in the second cycle after the access cycle: one just in time for the
+    # visit of channel 0 (a cycle of slack, since writes fall on every other cycle), one a cycle too late
+    for s, before in ((7, 13), (5, 11)):
         visit = visit_at_or_after(0, t)
         issue = segment.cycle(visit - before) - 4
         if issue % 2:
@@ -1220,7 +1324,7 @@ def case_offset():
     case.build()
     check_lateness(case)
     for entry in segment.top.offset_applied:
-        if entry["write_t"] + 1 != entry["dispatch_t"] and entry["value"] != model.clip_offset(-987_654_321):
+        if entry["write_t"] + model.OFFSET_DELAY != entry["dispatch_t"] and entry["value"] != model.clip_offset(-987_654_321):
             raise CaseError(f"offset: queued record of slice {entry['slice']} does not leave at once")
     return case
 
@@ -1250,6 +1354,101 @@ def case_gain():
             # the other phase of s_axil_aclk against T
             segment = case.reset(segment.cycle(t), 9)
     case.finish(segment.cycle(t))
+    case.build()
+    check_lateness(case)
+    return case
+
+
+def case_time_base():
+    """Records applied around T = 2^19, where the scheduler's slack adder carries between its halves."""
+    case = Case("time_base", seed=81)
+    rng = case.rng
+    segment = case.start()
+    segment.frame(10)
+
+    # (slice, visit relative to the boundary): the four in the middle reach the head of the ingress
+    # queue before the boundary and take effect after it
+    boundary = 1 << 19
+    plan = [(0, -30), (1, 2), (2, 10), (3, 18), (4, 60), (5, 100)]
+    pairs = [(s, (offset - D) % 64) for s, offset in plan]
+    _, _, after = setup_channels(segment, rng, pairs, 200, signal=0)
+    for s, offset in plan:
+        c = (offset - D) % 64
+        send(segment, boundary + offset, s, c, CHANNEL, channel(rng.randrange(30, 256), 0, 1), lead=56,
+             note=f"boundary {offset:+d}")
+
+    end = boundary + 400
+    case.read(segment.cycle(end - 60), TIME_LO)
+    case.read(segment.cycle(end - 50), TIME_HI)
+    case.read(segment.cycle(end - 40), REC_LATE)
+    case.read(segment.cycle(end - 30), REC_ACCEPTED)
+    case.finish(segment.cycle(end))
+    case.build()
+    check_lateness(case)
+    case.jtx_windows = [(0, segment.cycle(after + 2000)), (segment.cycle(boundary - 400), case.end_cycle)]
+    return case
+
+
+def case_saturation():
+    """Every channel at full gain on one code and carrier, and every slice gain at its largest value."""
+    case = Case("saturation", seed=91)
+    rng = case.rng
+    segment = case.start()
+    # a late first frame start, so that STATUS shows jtx_valid low after reset
+    case.read(segment.cycle(30), STATUS)
+    case.read(segment.cycle(240), STATUS)
+    segment.frame(300)
+    case.read(segment.cycle(400), STATUS)
+    for s in range(8):
+        case.write(segment.cycle(40 + 12 * s), GAIN + 4 * s, 0xFFFF, note="full gain")
+
+    # a C/A register pair whose chips change often; channels stay coherent because each record carries
+    # the code state and code phase that a channel started in round 1 would have at its visit
+    best = None
+    for _ in range(200):
+        g1, g2 = rng.randrange(1, 1024), rng.randrange(1, 1024)
+        state, chips = (g1, g2), []
+        for _ in range(40):
+            chips.append((state[0] >> 9 ^ state[1] >> 9) & 1)
+            a, b, _ = model.code_step(state[0], state[1], 0x3FF, 0)
+            state = (int(a), int(b))
+        changes = sum(1 for k in range(1, 40) if chips[k] != chips[k - 1])
+        if best is None or changes > best[0]:
+            best = (changes, g1, g2)
+    _, g1_start, g2_start = best
+    S = segment.top.S
+    rate = int(model.NOM[S][0])
+
+    def round_of(visit):
+        return (visit - D) // 64
+
+    def code_at(visit):
+        g1, g2 = g1_start, g2_start
+        for _ in range(((round_of(visit) - 1) * S * rate) >> 44):
+            a, b, _ = model.code_step(g1, g2, 0x3FF, 0)
+            g1, g2 = int(a), int(b)
+        return code(0, 0x3FF, g1, g2)
+
+    def phase_at(carrier):
+        return lambda visit: phase(carrier, ((round_of(visit) - 1) * S * rate) % (1 << 44))
+
+    everyone = [(s, c) for c in range(64) for s in range(8)]
+    items = [(s, c, PHASE, phase_at(0)) for s, c in everyone]
+    items += [(s, c, CODE, code_at) for s, c in everyone]
+    items += [(s, c, CHANNEL, channel(255, 0, 1)) for s, c in everyone]
+    _, t = stream(segment, items, 200)
+
+    # carrier at 270 degrees, so that the Q rail saturates as well
+    _, t = stream(segment, [(s, c, PHASE, phase_at(3 << 30)) for s, c in everyone], t + 1500)
+    case.read(segment.cycle(t + 1500), FLAGS)
+
+    # STATUS again with s_axil_aclk at the other phase against T
+    segment = case.reset(segment.cycle(t + 1600), 9)
+    case.read(segment.cycle(30), STATUS)
+    case.read(segment.cycle(240), STATUS)
+    segment.frame(300)
+    case.read(segment.cycle(400), STATUS)
+    case.finish(segment.cycle(500))
     case.build()
     check_lateness(case)
     return case
@@ -1517,7 +1716,7 @@ def case_reset_both():
 
 
 CASE_FUNCTIONS = [case_workload, case_reset_clk, case_reset_axi, case_reset_both, case_registers, case_schedule,
-                  case_navigation, case_codes, case_offset, case_gain]
+                  case_navigation, case_codes, case_offset, case_gain, case_saturation, case_time_base]
 
 
 def main(names):
