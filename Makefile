@@ -5,6 +5,7 @@ PYTHON ?= python3
 include flow/slice.mk
 include flow/top.mk
 include tests/verify.mk
+include scripts/checks.mk
 
 .PHONY: views tables cases model-test bench early check-floorplan check-floorplan-slice check-floorplan-top \
 	mutants ci signoff signoff-slice signoff-top

@@ -1,0 +1,310 @@
+own-checks: targets that sign-off does not measure
+==================================================
+
+Sign-off judges each level on its own, with the slices as Liberty models at
+the top. Five short scripts cover what it leaves out: the Vt mix, utilization
+by the specification's definition, the latency from the slice pins to
+``jtx_data``, timing across the hierarchy, and a scan shift through every
+chain. Each fails on a missing file, an unread line or a crash, and each was
+seen to fail on a bad input that the project keeps in ``tests/cases/``. The
+make targets are in ``scripts/checks.mk``, with the databases as variables.
+
+The runs below are on work in progress after commit 5410026, each database
+copied to ``build/checks`` before the runs. The slice was run after its clock
+tree (``4_cts.odb`` of 11:17, stitched) and again once routed (``6_final.odb``
+of 12:10, with sign-off's extraction of 12:18 and ``scan_chains.txt`` of
+11:37). The top is a placement without scan chains or clock tree
+(``3_place.odb`` of 11:12 and its synthesized netlist of 11:02).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - make target
+     - target
+     - current figure
+     - result
+   * - SLVT share of cells
+     - ``check-targets-slice``, ``check-targets-top``
+     - at most 25% at each level
+     - slice 8.9% routed, top 5.7%
+     - pass
+   * - utilization
+     - ``check-targets-slice``, ``check-targets-top``
+     - slice 47 to 55% (about 51% for the base)
+     - slice 54.2% routed (55.2% after the first clock tree), top 23.3%
+     - pass
+   * - latency, slice pins to ``jtx_data``
+     - ``check-latency``
+     - the table's 16 cycles, at most 21
+     - 16 cycles on I, 17 on Q
+     - pass
+   * - flat timing, both modes, slow and fast
+     - ``flat-timing``
+     - no negative setup or hold slack
+     - setup -232.1 ps, hold -1.3 ps in the top (ideal clocks)
+     - FAIL
+   * - scan shift, slice
+     - ``scan-shift-slice``
+     - every chain shifts its pattern through
+     - 8 of 8 chains, 538 and 539 flops, routed
+     - pass
+   * - scan shift, top
+     - ``scan-shift-top``
+     - every one of the 72 chains
+     - 64 of 72, the top's own 8 not stitched yet
+     - FAIL
+
+Vt mix and utilization
+----------------------
+
+``scripts/check_targets.py`` runs inside OpenROAD on one level's database.
+It counts every standard cell by its flavor suffix, taps included and fill
+and decap left out, which is the set that utilization counts. The share
+without taps is printed too. Utilization comes from
+``check_floorplan.check_utilization``, which the script imports. Neither SDC
+sets a clock-path maximum transition, so no clock slew target applies. The
+script fails if one appears, since that target needs a measurement at every
+pin of the tree that it does not make. Clock insertion and skew at each
+level are sign-off's ``clocks`` check and are not repeated here::
+
+   openroad -python -exit scripts/check_targets.py --level slice --odb build/checks/routed/6_final.odb
+     pass  vt/slvt      8.9% of 30763 cells (LVT 8564, RVT 19446, SLVT 2753; 1465 taps counted, fill and decap not; 9.4% without taps), limit 25%
+     pass  utilization  54.2% (4361 um2 of cells over 8040 um2 of core less macros, halos and blockages; target 47 to 55%)
+     n/a   clock/slew   constraints/slice.sdc sets no clock-path max transition
+   top, build/checks/current/top_3_place.odb:
+     pass  vt/slvt      5.7% of 42956 cells (LVT 19904, RVT 20593, SLVT 2459; 11400 taps counted, fill and decap not; 7.8% without taps), limit 25%
+     pass  utilization  23.3% (5314 um2 of cells over 22778 um2 of core less macros, halos and blockages; target 0 to 70%)
+
+The slice's first clock tree (``4_cts.odb`` of 11:17) read 55.2% and failed.
+Routed, the base stands at 54.2%, against 51.4% at placement. The clock tree
+and hold repair have taken nearly all of the margin that the outline keeps for
+the high-dynamics revision, which is planned at 55%.
+
+Bad case: ``tests/cases/own_slvt_heavy.tcl`` swaps every RVT cell of the
+database for its SLVT twin::
+
+   FAIL  vt/slvt      70.3% of 31481 cells (LVT 9352, RVT 0, SLVT 22129; ...), limit 25%
+
+(on ``4_cts.odb``).
+
+Latency
+-------
+
+``scripts/check_latency.py`` reads the latency table and its limit from the
+specification and measures the top's netlist in two ways. Yosys writes the
+netlist as JSON, and a walk over it counts the registers from the ``smp_i``
+and ``smp_q`` pins of each slice instance to ``jtx_data``. Icarus then runs the
+netlist with ASAP7 cell models written from the kit's Liberty at run time and
+a stand-in slice that sends a zero sample every fourth cycle. One sample of
+one slice is unknown, and the cycles until the first unknown bit on
+``jtx_data`` are the latency. The unknown value reaches the output first
+through each filter's newest tap, so the count leaves out the filters' delay
+lines. That is what "filter delay aside" means here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - table (cycles)
+     - registers on the shortest path
+   * - wire stages from the slice pins to the east band
+     - 2
+     - 1
+   * - per-slice gain
+     - 2
+     - 3
+   * - eight-way sum
+     - 2
+     - 1
+   * - first halfband
+     - 3
+     - 3
+   * - second halfband
+     - 3
+     - 3
+   * - upconversion, rounding and saturation
+     - 3
+     - 1
+   * - output register
+     - 1
+     - 1
+   * - total
+     - 16
+     - 13
+
+The register count is below the cycle count because the sample path shares its
+arithmetic over the four cycles of a sample. Gated registers hold a value for
+several cycles, the gain units take their operand beside the second wire
+stage, and Q waits behind I. The cycle count is the figure held to the
+table. All eight slices give 13 stages, 61 on the longest path (through the
+filter histories), 16 cycles on I and 17 on Q. The extra cycle on Q is the
+upconverter's pass-through phase, which takes ``c_Q[r - 1]``, so the script
+expects Q to be exactly one cycle behind I. The run takes about 80 s::
+
+   python3 scripts/check_latency.py build/checks/current/top_1_2_yosys.v
+   latency check: PASS (16 cycles on I and 17 on Q, table 16, limit 21)
+
+Bad case: ``tests/cases/own_latency_long.rst`` is the table with a fourth
+cycle in the first halfband::
+
+   FAIL latency/table: 16 cycles from the slice pins to jtx_data, the table gives 17
+   latency check: FAIL (16 cycles on I and 17 on Q, table 17, limit 21)
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` runs ``scripts/flat_timing.tcl`` in ``sta``, one
+session for each mode and corner. Each session reads the kit's Liberty at
+that corner and the SRAM views, links the top's netlist with the slice's as
+the eight ``u_slice`` instances, reads the top's SPEF and the slice's SPEF
+once for each instance (``read_spef -path``), and reads ``constraints/top.sdc``
+with ``SIGNOFF_MODE`` set. It fails on any ``read_spef`` warning, on any
+driver with loads but no parasitics, on a black box other than a physical
+cell, and on negative setup or hold slack. It reports the worst slack, TNS
+and failing endpoints, the worst slack through the slice pins, and with a
+built tree the clock arrival at the top's registers, the slices' registers,
+the SRAMs and the registers on the top's ports, for each clock.
+
+With its ``when`` condition, OpenSTA passes no clock through an ICG whose
+``SE`` is held at 1, so the script reads copies of the SEQ Liberty without
+that condition, as sign-off does. Note that ``at_mean_arrival`` takes the
+mean over every register of the flat design, the slices' included, so the
+port budgets count from a later reference than in the top's own sign-off.
+
+The top is only placed, so the runs use ideal clocks and the top's
+parasitics estimated from placement (``estimate_parasitics -placement
+-spef_file``). The routed slice comes with sign-off's extraction
+(``parasitics/SS.spef`` and ``FF.spef``), and every net of the 276,000
+instances was annotated. A session takes about two minutes::
+
+   python3 scripts/flat_timing.py --top-netlist build/checks/current/top_place.v \
+       --slice-netlist build/checks/routed/final.v --top-spef build/checks/current/top_place.spef \
+       --slice-spef 'build/checks/routed/{kit_corner}.spef' --ideal-clocks
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ps)
+     - failing
+     - hold WNS (ps)
+     - failing
+     - through slice pins, setup and hold (ps)
+   * - func
+     - slow
+     - -232.1
+     - 156
+     - 7.4
+     - 0
+     - 11.3, 111.0
+   * - func
+     - fast
+     - 113.4
+     - 0
+     - -1.3
+     - 31
+     - 189.7, 50.3
+   * - shift
+     - slow
+     - 2466.0
+     - 0
+     - 7.4
+     - 0
+     - 2511.3, 111.0
+   * - shift
+     - fast
+     - 2689.7
+     - 0
+     - -1.3
+     - 31
+     - 2689.7, 50.3
+
+Every failing endpoint is in the top (``u_axil.access_wstrb`` to
+``u_registers.write_value`` for setup, ``s_axil_wdata`` to
+``u_axil.access_wdata`` for hold), which the top's own timing shows as well.
+No path through a slice pin fails. The closest is ``scan_in[42]`` to the first
+flop of a chain in ``u_slice4`` at +11.3 ps, timed at the 500 ps budget of
+``func``. The same run on the slice after its clock tree, with placement
+estimates for both levels, gave +35.6 ps there and the same top figures.
+
+One session (func, fast) was also run with propagated clocks, to exercise
+the clock arrival table. The top has no tree yet, so its clock is one
+unbuffered net and the arrivals of 4 to 13 ns mean nothing. The session took
+nine minutes.
+
+Bad case: ``tests/cases/own_spef_rename.awk`` renames the first net of the
+slice's SPEF::
+
+   FAIL read_spef gave 8 warnings, the first: Warning 1650: .../slice_renamed.spef line 112, net no_such_net__00000_ not found.
+   FAIL nets without parasitics: 8 u_slice0/_29661_/Y u_slice1/_29661_/Y ...
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` writes the netlist of a database with OpenROAD,
+models the cells from the kit's Liberty at run time (the ICG model is written
+by the script, since Yosys leaves it out), and runs Verilator with
+``scan_en`` at 1. Each chain gets its own pseudo-random pattern of twice the
+longest chain plus 128 bits. The chain-order file gives each chain's length
+``L``, and the output must equal the input ``L`` cycles earlier, inverted
+when ``L`` is odd, because every hop from ``QN`` to the next ``SI`` inverts.
+A scan flop that no chain lists also fails the check. At the top, chain
+``8 + 8s + c`` takes the length of the slice's chain ``c`` and any top flops
+that the top's file lists for it. The slice run takes about a minute, most of
+it in Verilator's build. On the routed slice::
+
+   python3 scripts/scan_shift.py --level slice --netlist build/checks/routed/6_final.v \
+       --slice-order build/checks/routed/scan_chains.txt
+   chain  length  inverts           seen  result
+       0     538       no            538  pass
+       1     538       no            538  pass
+       2     539      yes   539 inverted  pass
+       3     538       no            538  pass
+       4     538       no            538  pass
+       5     539      yes   539 inverted  pass
+       6     538       no            538  pass
+       7     539      yes   539 inverted  pass
+   scan shift slice: PASS (8 of 8 chains, 1206 cycles, lengths 538 to 539)
+
+The top's placement of 11:12 predates its stitching, so its scan outputs 0 to
+7 are still tied low and it has no chain-order file. Run with an empty one on
+that placement and the slice after its clock tree, the 64 chains through the slices pass and
+the top's own 8 fail. Verilator took about 11 minutes to build the 276,000
+instances::
+
+   python3 scripts/scan_shift.py --level top --odb build/checks/current/top_3_place.odb \
+       --slice-odb build/checks/current/slice_4_cts.odb --slice-order build/checks/current/slice_scan_chains.txt \
+       --top-order build/checks/current/top_chains_none.txt
+       0       0       no     stuck at 0  FAIL
+       ...
+       8     538       no            538  pass
+       ...
+      71     539      yes   539 inverted  pass
+   FAIL 6229 scan flops are on no chain of the chain-order files, e.g. ['_51061_', ...]
+   scan shift top: FAIL (64 of 72 chains, 1206 cycles, lengths 0 to 539)
+
+Bad cases, both on the slice's netlist: ``tests/cases/own_scan_order_short.awk``
+leaves the last flop of chain 5 out of the chain-order file, and
+``tests/cases/own_scan_cut.py`` ties the scan input of the flop at position 10
+of chain 3 low::
+
+   5     538       no   539 inverted  FAIL
+   FAIL 1 scan flops are on no chain of the chain-order files, e.g. ['u_update.g_entry[1].tail[0]$_DFF_P_']
+   scan shift slice: FAIL (7 of 8 chains, 1206 cycles, lengths 538 to 539)
+
+   3     538       no     stuck at 0  FAIL
+   scan shift slice: FAIL (7 of 8 chains, 1206 cycles, lengths 538 to 539)
+
+Not run yet
+-----------
+
+The top has no routed database, scan chains or clock tree yet, so flat timing
+with propagated clocks and the top's scan shift have not passed, and no
+check has run on the high-dynamics revision. Once both levels are routed and
+signed off, ``make own-checks`` runs all five checks on the final files and
+``make own-checks-bad`` repeats the bad cases. Flat timing reads sign-off's
+``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from
+``build/signoff_slice`` and ``build/signoff_top``. The latency check reads the
+top's synthesized netlist.

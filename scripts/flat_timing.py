@@ -1,0 +1,168 @@
+#!/usr/bin/env python3
+"""Flat timing of the top with its eight slices in sta, one session for each mode and corner."""
+
+import argparse
+import concurrent.futures
+import glob
+import os
+import re
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
+KIT_CORNERS = {"slow": "SS", "fast": "FF"}
+FAMILIES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
+FLAVORS = ["LVT", "RVT", "SLVT"]
+SRAM_VIEWS = ["build/views/fakeregfile_64x64.lib", "build/views/fakeram_256x128.lib"]
+PHYSICAL = re.compile(r"module (TAPCELL|FILLER|DECAP)\w* not found")
+CLOCK_GATE_WHEN = 'when : "(ENA) + (!ENA * SE)";'
+
+
+def libraries(corner, work):
+    """The kit's Liberty at the corner, and the SRAM views, which are typical only."""
+    found = []
+    for family, date in FAMILIES.items():
+        for flavor in FLAVORS:
+            pattern = os.path.expandvars(
+                f"$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_{family}_{flavor}_{KIT_CORNERS[corner]}_nldm_{date}.lib*")
+            files = glob.glob(pattern)
+            if len(files) != 1:
+                sys.exit(f"FAIL flat: expected one Liberty file for {pattern}, found {len(files)}")
+            found.append(files[0])
+
+    # With its when condition, OpenSTA passes no clock through an ICG whose SE is held at 1,
+    # which leaves every gated register untimed in shift. We time them through a copy without it.
+    patched = []
+    os.makedirs(os.path.join(work, "liberty"), exist_ok=True)
+    for path in found:
+        if "_SEQ_" not in path:
+            patched.append(path)
+            continue
+        with open(path) as source:
+            text = source.read()
+        if CLOCK_GATE_WHEN not in text:
+            sys.exit(f"FAIL flat: {path} has no clock-gate condition to remove")
+        copy = os.path.join(work, "liberty", os.path.basename(path))
+        with open(copy, "w") as out:
+            out.write(text.replace(CLOCK_GATE_WHEN, ""))
+        patched.append(copy)
+    return patched + [os.path.join(ROOT, view) for view in SRAM_VIEWS]
+
+
+def spef_path(pattern, corner):
+    return pattern.replace("{corner}", corner).replace("{kit_corner}", KIT_CORNERS[corner])
+
+
+def session(arguments, mode, corner, work):
+    log_path = os.path.join(work, f"{mode}_{corner}.log")
+    environment = dict(os.environ)
+    environment.update({
+        "FLAT_MODE": mode,
+        "FLAT_CORNER": corner,
+        "FLAT_TOP_NETLIST": arguments.top_netlist,
+        "FLAT_SLICE_NETLIST": arguments.slice_netlist,
+        "FLAT_TOP_SPEF": spef_path(arguments.top_spef, corner),
+        "FLAT_SLICE_SPEF": spef_path(arguments.slice_spef, corner),
+        "FLAT_SDC": arguments.sdc,
+        "FLAT_LIBS": " ".join(libraries(corner, work)),
+        "FLAT_IDEAL_CLOCKS": "1" if arguments.ideal_clocks else "0",
+    })
+    with open(log_path, "w") as log:
+        run = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", "1", "-exit", SCRIPT], cwd=ROOT,
+                             env=environment, stdout=log, stderr=subprocess.STDOUT)
+    with open(log_path) as log:
+        text = log.read()
+    return mode, corner, run.returncode, text, log_path
+
+
+def judge(mode, corner, code, text, log_path):
+    """Figures of one session and the reasons it fails."""
+    faults = []
+    if code or f"FLAT-DONE {mode} {corner}" not in text:
+        faults.append(f"the session did not finish (exit {code}), see {log_path}")
+    faults += [line for line in text.splitlines() if line.startswith("FLAT-ERROR") or line.startswith("Error")]
+    spef = re.search(r"FLAT-SPEF-BEGIN\n(.*?)FLAT-SPEF-END", text, re.S)
+    if not spef:
+        faults.append("the parasitics were not read")
+    else:
+        warnings = [line for line in spef[1].splitlines() if line.strip()]
+        if warnings:
+            faults.append(f"read_spef gave {len(warnings)} warnings, the first: {warnings[0]}")
+    unannotated = re.search(r"FLAT-UNANNOTATED (\d+)(.*)", text)
+    if not unannotated or int(unannotated[1]):
+        faults.append(f"nets without parasitics: {unannotated[1]}{unannotated[2]}" if unannotated else "no annotation report")
+    for line in text.splitlines():
+        if "Warning 198" in line and not PHYSICAL.search(line):
+            faults.append(f"black box: {line}")
+    slack = {}
+    for check, worst, total, failing in re.findall(rf"FLAT-SLACK {mode} {corner} (\w+) (\S+) (\S+) (\d+)", text):
+        slack[check] = (float(worst), float(total), int(failing))
+        if float(worst) < 0:
+            faults.append(f"{check} slack {float(worst):.1f} ps at {failing} endpoints")
+    if set(slack) != {"setup", "hold"}:
+        faults.append("no slack figures")
+    boundary = dict((check, float(value)) for check, value in re.findall(rf"FLAT-BOUNDARY {mode} {corner} (\w+) (\S+)", text))
+    clocks = re.findall(rf"FLAT-CLOCK {mode} {corner} (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)", text)
+    return slack, boundary, clocks, faults
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top-netlist", required=True)
+    parser.add_argument("--slice-netlist", required=True)
+    parser.add_argument("--top-spef", required=True, help="{corner} and {kit_corner} become slow or fast and SS or FF")
+    parser.add_argument("--slice-spef", required=True, help="{corner} and {kit_corner} become slow or fast and SS or FF")
+    parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "top.sdc"))
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(KIT_CORNERS))
+    parser.add_argument("--ideal-clocks", action="store_true", help="for databases without a clock tree")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "flat"))
+    arguments = parser.parse_args()
+
+    work = os.path.abspath(arguments.work)
+    os.makedirs(work, exist_ok=True)
+    for name in ("top_netlist", "slice_netlist", "sdc"):
+        setattr(arguments, name, os.path.abspath(getattr(arguments, name)))
+    arguments.top_spef = os.path.abspath(arguments.top_spef)
+    arguments.slice_spef = os.path.abspath(arguments.slice_spef)
+    missing = [path for path in [arguments.top_netlist, arguments.slice_netlist, arguments.sdc] +
+               [spef_path(spef, corner) for spef in (arguments.top_spef, arguments.slice_spef)
+                for corner in arguments.corners] if not os.path.isfile(path)]
+    if missing:
+        print(f"FAIL flat: missing {', '.join(missing)}")
+        sys.exit(1)
+
+    runs = [(mode, corner) for mode in arguments.modes for corner in arguments.corners]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+        results = list(pool.map(lambda run: session(arguments, *run, work), runs))
+
+    failed = 0
+    print(f"{'mode':<6}{'corner':<7}{'setup WNS':>10}{'TNS':>12}{'fail':>6}{'hold WNS':>10}{'TNS':>12}{'fail':>6}"
+          f"{'boundary setup':>16}{'hold':>8}   (ps)")
+    clock_rows = []
+    for mode, corner, code, text, log_path in results:
+        slack, boundary, clocks, faults = judge(mode, corner, code, text, log_path)
+        setup = slack.get("setup", (float("nan"), float("nan"), -1))
+        hold = slack.get("hold", (float("nan"), float("nan"), -1))
+        print(f"{mode:<6}{corner:<7}{setup[0]:>10.1f}{setup[1]:>12.1f}{setup[2]:>6}{hold[0]:>10.1f}{hold[1]:>12.1f}"
+              f"{hold[2]:>6}{boundary.get('setup', float('nan')):>16.1f}{boundary.get('hold', float('nan')):>8.1f}")
+        for fault in faults:
+            print(f"    FAIL {fault}")
+        failed += bool(faults)
+        clock_rows += [(mode, corner) + row for row in clocks]
+    if clock_rows:
+        print(f"\n{'mode':<6}{'corner':<7}{'clock':<13}{'registers':<10}{'count':>7}{'min':>9}{'max':>9}{'spread':>9}   (ps)")
+        for mode, corner, clock, group, count, low, high, skew in clock_rows:
+            print(f"{mode:<6}{corner:<7}{clock:<13}{group:<10}{count:>7}{float(low):>9.1f}{float(high):>9.1f}{float(skew):>9.1f}")
+    elif not arguments.ideal_clocks:
+        print("FAIL flat: no clock arrivals reported")
+        failed += 1
+    print(f"flat timing: {'FAIL' if failed else 'PASS'} ({len(runs) - failed} of {len(runs)} sessions clean"
+          f"{', ideal clocks' if arguments.ideal_clocks else ''})")
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()
