@@ -52,9 +52,15 @@ if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
     set_case_analysis 0 [get_ports scan_en]
   }
 } else {
-  # Setup from the enable is met in shift at 5 ns, which sign-off times.
-  # At 1 ns its 5,000 endpoints would steer the placer and the repair.
+  # Setup from the enable and between scan flops is met in shift at 5 ns,
+  # which sign-off times; at 1 ns their 5,000 endpoints each would steer the
+  # placer and the repair. Hold on the scan inputs stays at the same edge, so
+  # the shift paths still get hold repair, and paths from the scan_in ports
+  # keep their functional budget, which sign-off times in func as well.
   set_false_path -setup -from [get_ports scan_en]
+  set scan_inputs [get_pins -hierarchical -quiet */SI]
+  set_multicycle_path -setup 5 -from [all_registers] -to $scan_inputs
+  set_multicycle_path -hold -end 4 -from [all_registers] -to $scan_inputs
 }
 
 # drivers and loads

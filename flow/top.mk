@@ -4,13 +4,13 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD = $(TOP_ROOT)/build/top
 TOP_RESULTS = $(TOP_BUILD)/results
 TOP_REPORTS = $(TOP_BUILD)/reports
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 PYTHON ?= python3
 
-# Until the slice is routed, the top is placed on an abstract of the placed
-# slice. Set TOP_SLICE_VIEWS to the slice build's views once they exist.
+# The top is built on the routed slice's hand-off views. An early build (CI)
+# sets TOP_SLICE_VIEWS to TOP_ABSTRACT, an abstract of the placed slice.
 TOP_ABSTRACT = $(TOP_BUILD)/slice_views
-TOP_SLICE_VIEWS ?= $(TOP_ABSTRACT)
+TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/slice/views_final
 TOP_SLICE_PLACED ?= $(TOP_ROOT)/build/slice/results/3_place.odb
 TOP_SLICE_VIEW_FILES = $(addprefix $(TOP_SLICE_VIEWS)/,csyn_slice.lef csyn_slice_slow.lib csyn_slice_typical.lib csyn_slice_fast.lib)
 
@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OR_SEED=7 \
 	OR_ARGS=
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-picture top-timing top-trial top-early top-early-synth top-clean
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-handoff top-picture top-timing top-trial top-early top-early-synth top-clean
 
 # Abstract of the placed slice, one session a corner. The placed slice is
 # not a prerequisite, so that building the top never reruns the slice flow:
@@ -86,6 +86,23 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/top/fina
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 top-final: $(TOP_RESULTS)/6_final.gds
+
+# Hand-off views of the routed top, one session a corner
+TOP_HANDOFF = $(TOP_BUILD)/views_final
+TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/,csyn_top.lef csyn_top_slow.lib csyn_top_typical.lib csyn_top_fast.lib \
+	csyn_top_slow.spef csyn_top_typical.spef csyn_top_fast.spef csyn_top.v csyn_top.sdc csyn_top.gds)
+$(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl $(TOP_ROOT)/constraints/top.sdc
+	mkdir -p $(TOP_HANDOFF)
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_ODB=$(TOP_RESULTS)/6_final.odb \
+		VIEW_SDC=$(TOP_ROOT)/constraints/top.sdc VIEW_SLICE_VIEWS=$(TOP_SLICE_VIEWS) SIGNOFF_MODE=func \
+		openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/top/views.tcl \
+			> $(TOP_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/csyn_top.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/csyn_top.gds
+	cp $(TOP_ROOT)/constraints/top.sdc $(TOP_HANDOFF)/csyn_top.sdc
+top-handoff: $(TOP_HANDOFF_FILES)
 
 # layout picture and timing of the placed top
 $(TOP_REPORTS)/top_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/top/picture.py

@@ -5,7 +5,7 @@ design = "design.json"
 # Slice views: the slice build's, or with -D slice_views=FOLDER an abstract of
 # a placed slice for an early run
 [vars]
-slice_views = "build/slice/results"
+slice_views = "build/slice/views_final"
 
 [files]
 synth = "build/top/results/1_2_yosys.v"

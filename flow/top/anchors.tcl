@@ -67,7 +67,8 @@ proc anchor_d_driver {flop} {
   return [anchor_driver $net]
 }
 
-# targets: instance -> x
+# targets: instance -> {x y} in um
+set channel_middle [expr {($channel_bottom + $channel_top) / 2.0}]
 set targets [dict create]
 set slices 0
 foreach slice [$block getInsts] {
@@ -85,19 +86,19 @@ foreach slice [$block getInsts] {
       # into the slice: last stage by the pin, the one before halfway
       set last [anchor_driver $net]
       if {$last eq ""} continue
-      dict set targets $last $pin_x
+      dict set targets $last [list $pin_x $channel_middle]
       set first [anchor_d_driver $last]
       if {$first ne ""} {
-        dict set targets $first [expr {($west_edge + $pin_x) / 2.0}]
+        dict set targets $first [list [expr {($west_edge + $pin_x) / 2.0}] $channel_middle]
       }
     } elseif {[regexp {^smp_} $pin]} {
       foreach flop [anchor_loads $net] {
-        dict set targets $flop [expr {($pin_x + $east_edge) / 2.0}]
+        dict set targets $flop [list [expr {($pin_x + $east_edge) / 2.0}] $channel_middle]
       }
     } else {
       # credits and flags, to the west band
       foreach flop [anchor_loads $net] {
-        dict set targets $flop [expr {($west_edge + $pin_x) / 2.0}]
+        dict set targets $flop [list [expr {($west_edge + $pin_x) / 2.0}] $channel_middle]
       }
     }
   }
@@ -106,34 +107,56 @@ if {$slices != 8} {
   error "anchors.tcl: $slices csyn_slice instances, expected 8"
 }
 
-# free sites of the center channel's rows
+# The frame-start port register sits by its pin at the east edge and drives
+# the time base across the die with a whole cycle, since the port leaves
+# only 350 ps.
+set core [$block getCoreArea]
+foreach port {jtx_frame_start} {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+  set pin_x [expr {[$core xMax] / double($micron) - 2.0}]
+  foreach flop [anchor_loads [$bterm getNet]] {
+    dict set targets $flop [list $pin_x $pin_y]
+  }
+}
+
+# rows within reach of the targets
+set reach 4.0
+set target_rows [lsort -unique -real [lmap target [dict values $targets] {lindex $target 1}]]
 set rows {}
 foreach row [$block getRows] {
-  set box [$row getBBox]
-  set y [expr {[$box yMin] / double($micron)}]
-  set top [expr {[$box yMax] / double($micron)}]
-  if {$y >= $channel_bottom && $top <= $channel_top} {
-    lappend rows $row
+  set y [expr {[[$row getBBox] yMin] / double($micron)}]
+  foreach target_y $target_rows {
+    if {abs($y - $target_y) <= $reach} {
+      lappend rows $row
+      break
+    }
   }
 }
 if {[llength $rows] == 0} {
-  error "anchors.tcl: no rows in the center channel"
+  error "anchors.tcl: no rows near the anchor targets"
 }
 set site_width [[[lindex $rows 0] getSite] getWidth]
 
 # Occupied stretches per row, from the taps and anything else already placed.
 set occupied [dict create]
+set rows_at [dict create]
 foreach row $rows {
   dict set occupied $row {}
+  dict lappend rows_at [[$row getBBox] yMin] $row
 }
+set row_height [[[lindex $rows 0] getSite] getHeight]
 foreach inst [$block getInsts] {
   if {![$inst isPlaced]} continue
   set ibox [$inst getBBox]
-  foreach row $rows {
-    set box [$row getBBox]
-    if {[$ibox yMax] <= [$box yMin] || [$ibox yMin] >= [$box yMax]} continue
-    if {[$ibox xMax] <= [$box xMin] || [$ibox xMin] >= [$box xMax]} continue
-    dict lappend occupied $row [list [$ibox xMin] [$ibox xMax]]
+  for {set y [expr {[$ibox yMin] - [$ibox yMin] % $row_height}]} {$y < [$ibox yMax]} {incr y $row_height} {
+    if {![dict exists $rows_at $y]} continue
+    foreach row [dict get $rows_at $y] {
+      set box [$row getBBox]
+      if {[$ibox xMax] <= [$box xMin] || [$ibox xMin] >= [$box xMax]} continue
+      dict lappend occupied $row [list [$ibox xMin] [$ibox xMax]]
+    }
   }
 }
 
@@ -146,29 +169,22 @@ proc anchor_free {spans x0 x1} {
   return 1
 }
 
-# Each flop takes the free site nearest its target, searching outward row by
-# row from the channel's middle.
-set middle [expr {($channel_bottom + $channel_top) / 2.0 * $micron}]
-set keyed {}
-foreach row $rows {
-  lappend keyed [list [expr {abs([[$row getBBox] yMin] - $middle)}] $row]
-}
-set rows {}
-foreach entry [lsort -real -index 0 $keyed] {
-  lappend rows [lindex $entry 1]
-}
-
+# Each flop takes the free site nearest its target, row by row within reach.
 set placed 0
 dict for {flop target} $targets {
+  lassign $target target_x target_y
   set width [[$flop getMaster] getWidth]
   set best ""
   set best_cost 1e18
   foreach row $rows {
     set box [$row getBBox]
+    set row_cost [expr {abs([$box yMin] - $target_y * $micron)}]
+    if {$row_cost > $reach * $micron || $row_cost >= $best_cost} continue
+    set gap [expr {max([$box xMin] - $target_x * $micron, $target_x * $micron - [$box xMax], 0)}]
+    if {$gap + $row_cost >= $best_cost || $gap > 50 * $micron} continue
     set origin [$box xMin]
     set spans [dict get $occupied $row]
-    set site [expr {round(($target * $micron - $origin) / $site_width)}]
-    set row_cost [expr {abs([$box yMin] - $middle)}]
+    set site [expr {round(($target_x * $micron - $origin) / $site_width)}]
     for {set step 0} {$step < 4000} {incr step} {
       set found 0
       foreach offset [list $step [expr {-$step}]] {
@@ -176,7 +192,7 @@ dict for {flop target} $targets {
         set x1 [expr {$x0 + $width}]
         if {$x0 < [$box xMin] || $x1 > [$box xMax]} continue
         if {[anchor_free $spans $x0 $x1]} {
-          set cost [expr {abs($x0 - $target * $micron) + $row_cost}]
+          set cost [expr {abs($x0 - $target_x * $micron) + $row_cost}]
           if {$cost < $best_cost} {
             set best_cost $cost
             set best [list $row $x0 $x1]
@@ -189,14 +205,13 @@ dict for {flop target} $targets {
     }
   }
   if {$best eq ""} {
-    error "anchors.tcl: no room for [$flop getName] near x = $target um"
+    error "anchors.tcl: no room for [$flop getName] near ($target_x, $target_y) um"
   }
   lassign $best row x0 x1
-  set orient [$row getOrient]
-  $flop setOrient $orient
+  $flop setOrient [$row getOrient]
   $flop setLocation $x0 [[$row getBBox] yMin]
   $flop setPlacementStatus FIRM
   dict lappend occupied $row [list $x0 $x1]
   incr placed
 }
-utl::info FLW 920 "anchors: $placed wire-stage flops placed in the center channel"
+utl::info FLW 920 "anchors: $placed wire-stage and port flops placed"

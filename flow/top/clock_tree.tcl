@@ -52,11 +52,16 @@ set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
 set net [trunk_buffer clk_trunk_root $pin_x 2.0 $clk_net]
 set net [trunk_buffer clk_trunk_middle $center_x [expr {$channel_y / 2.0}] $net]
 set h_net [trunk_buffer clk_trunk_center $center_x $channel_y $net]
+# Each tap is a pair of buffers: one drives the column's two slice clock pins
+# directly, so that the slices' own insertion delay is not added to a subtree,
+# and one drives the tree of the top's sinks nearest to it.
 set tap_nets {}
+set slice_nets {}
 foreach side {0 1} {
   set arm_net [trunk_buffer clk_arm$side [lindex $arm_x $side] $channel_y $h_net]
   foreach column [list [expr {2 * $side}] [expr {2 * $side + 1}]] {
     lappend tap_nets [trunk_buffer clk_tap$column [lindex $taps $column] $channel_y $arm_net]
+    lappend slice_nets [trunk_buffer clk_tap${column}_slices [lindex $taps $column] $channel_y $arm_net]
   }
 }
 
@@ -72,7 +77,11 @@ foreach iterm $sinks {
     }
   }
   $iterm disconnect
-  $iterm connect [lindex $tap_nets $nearest]
+  if {[[[$iterm getInst] getMaster] getName] eq "csyn_slice"} {
+    $iterm connect [lindex $slice_nets $nearest]
+  } else {
+    $iterm connect [lindex $tap_nets $nearest]
+  }
   incr moved
 }
 utl::info FLW 930 "clock trunk: $moved clk sinks on four taps"

@@ -10,7 +10,7 @@ export PLATFORM = asap7
 # slice views: the slice build's, or an abstract of the placed slice (flow/top.mk)
 TOP_SLICE_VIEWS ?= $(TOP_ROOT)/build/slice/results
 TOP_SLICE_LEF = $(TOP_SLICE_VIEWS)/csyn_slice.lef
-TOP_SLICE_LIB_SLOW = $(TOP_SLICE_VIEWS)/csyn_slice_slow.lib
+export TOP_SLICE_LIB_SLOW = $(TOP_SLICE_VIEWS)/csyn_slice_slow.lib
 TOP_SLICE_LIB_FAST = $(TOP_SLICE_VIEWS)/csyn_slice_fast.lib
 
 # synthesis
@@ -40,14 +40,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_FAST)
 # Die, from the slice outline: two rows of four slices with channels between
 # them, a west band and an east band beside the array, and an edge margin at
 # the north and south ends for the pins and the top's own rows.
-#   width  = 15 + 4 x 90.72 + 3 x 12 + 30 = 443.88 um
-#   height = 5 + 2 x 136.08 + 12 + 5 = 294.16 um
+#   width  = 15 + 4 x 92.664 + 3 x 12 + 30 = 451.656 um
+#   height = 5 + 2 x 139.05 + 12 + 5 = 300.1 um
 # At 4 um the strip above the top row was too narrow for an M7 strap of each
 # rail, and pdngen stopped with PDN-0179.
-# The slice outline is fixed at RTL freeze; the floorplan script fails if the
+# The slice outline is frozen with the RTL; the floorplan script fails if the
 # slice's LEF does not fit these numbers.
-export TOP_SLICE_WIDTH ?= 90.72
-export TOP_SLICE_HEIGHT ?= 136.08
+export TOP_SLICE_WIDTH ?= 92.664
+export TOP_SLICE_HEIGHT ?= 139.05
 export TOP_CHANNEL = 12
 export TOP_WEST_BAND = 15
 export TOP_EAST_BAND = 30
@@ -96,9 +96,10 @@ export PRE_CTS_TCL = $(TOP_FLOW)/clock_tree.tcl
 export TOP_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export TOP_TREE_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export TOP_DELAY_BUFFER = BUFx2_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # GDS: the slices' layout from the slice build; its SRAM cells are empty
 TOP_SLICE_GDS ?= $(TOP_ROOT)/build/slice/results/6_final.gds

@@ -4,6 +4,141 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# Balance of clk's branches
+#
+# The tree builder builds each tap and each gated net on its own and does not
+# balance them, so a gated branch came out about 150 ps after the free one
+# beside it, and the slices' registers later still. Every branch is delayed at
+# its root with buffers until its mean arrival meets the latest branch's,
+# which is a slice's: the arrival at its clk pin plus the insertion delay that
+# its view gives (the mean of the rising min and max clock-tree paths).
+proc slice_insertion {lib_file} {
+  set text [read [open $lib_file]]
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $kind;\\s*cell_rise\\(scalar\\) .\\s*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      error "cts.tcl: no $kind in $lib_file"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+proc clock_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The branch of a sink: the net where its path leaves a tap buffer, or the
+# net into its clock gate, and the load pin on that net that leads to the
+# sink. A gated branch is delayed in front of its gate, so that the gate's
+# enable keeps the time of the registers behind it.
+proc clock_branch {iterm} {
+  set pin $iterm
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$pin getNet]
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set gate_clock [$inst findITerm CLK]
+      return [list [[$gate_clock getNet] getName] "[$inst getName]/CLK"]
+    }
+    if {[regexp {^clk_tap[0-9](_slices)?$} [$inst getName]]} {
+      return [list [$net getName] "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
+    set pin [$inst findITerm A]
+    if {$pin eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+set slice_delay [slice_insertion $::env(TOP_SLICE_LIB_SLOW)]
+set aclk_sinks {}
+foreach pin [all_registers -clock s_axil_aclk -clock_pins] {
+  dict set aclk_sinks [get_full_name $pin] 1
+}
+set branches [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "csyn_slice"} {
+    set sink [$inst findITerm clk]
+  } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    set sink [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  set sink_name [string map {\\ {}} "[$inst getName]/[[$sink getMTerm] getName]"]
+  if {[dict exists $aclk_sinks $sink_name]} continue
+  set branch [clock_branch $sink]
+  if {$branch eq ""} continue
+  dict lappend branches $branch "[$inst getName]/[[$sink getMTerm] getName]"
+}
+
+proc branch_arrival {pins slice_delay} {
+  set sum 0.0
+  foreach name $pins {
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string match */clk $name]} {
+      set arrival [expr {$arrival + $slice_delay}]
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The target is the latest branch before any delay is added. Each buffer goes
+# beside the pin that it drives, so that the branch's wire keeps its driver
+# and a buffer adds about 12 ps.
+proc pin_location {name} {
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set box [$iterm getBBox]
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+set target 0.0
+dict for {branch pins} $branches {
+  set target [expr {max($target, [branch_arrival $pins $slice_delay])}]
+}
+set step 0
+for {set round 0} {$round < 12} {incr round} {
+  set early 0
+  set latest 0.0
+  dict for {branch pins} $branches {
+    set arrival [branch_arrival $pins $slice_delay]
+    set latest [expr {max($latest, $arrival)}]
+    if {$target - $arrival <= 8.0} continue
+    lassign $branch net load
+    dict unset branches $branch
+
+    # a round adds at most two thirds of the gap
+    set count [expr {max(1, min(12, int(($target - $arrival) / 18.0)))}]
+    for {set k 0} {$k < $count} {incr k} {
+      set buffer [insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -net $net \
+        -load_pins [get_pins $load] -location [pin_location $load] -buffer_name clk_balance]
+      set load [get_full_name $buffer]/A
+      incr step
+    }
+    dict set branches [list $net $load] $pins
+    incr early
+  }
+  utl::info FLW 942 [format "clock balance: round %d, target %.1f ps, latest %.1f ps, %d branches delayed" \
+    $round $target $latest $early]
+  if {$early == 0} break
+  estimate_parasitics -placement
+}
+utl::info FLW 943 "clock balance: [dict size $branches] branches, $step buffers"
+
 # s_axil_aclk against clk at the register block
 #
 # The register block's clk registers hang off a tap of the H-tree, while
@@ -39,14 +174,17 @@ set pin_y [expr {[$pin_box yMin] / double($micron) - 2.0}]
 set target [mean_arrival $clk_pins]
 set arrival [mean_arrival $aclk_pins]
 utl::info FLW 940 [format "aclk balance: clk %.1f ps, s_axil_aclk %.1f ps" $target $arrival]
-for {set added 0} {$added < 12 && $target - $arrival > 15.0} {incr added} {
-  insert_buffer -buffer_cell $::env(TOP_TRUNK_BUFFER) -net [[$aclk_port getNet] getName] \
-    -location [list $pin_x $pin_y] -buffer_name aclk_delay$added
+for {set added 0} {$added < 24 && $target - $arrival > 10.0} {incr added} {
+  insert_buffer -buffer_cell $::env(TOP_DELAY_BUFFER) -net [[$aclk_port getNet] getName] \
+    -location [list $pin_x $pin_y] -buffer_name aclk_delay
   estimate_parasitics -placement
   set arrival [mean_arrival $aclk_pins]
 }
 utl::info FLW 941 [format "aclk balance: %d buffers, s_axil_aclk %.1f ps against %.1f" $added $arrival $target]
 
-repair_timing_helper
+# Hold repair needs more than the default fifth of the design in buffers: the
+# ports' minimum budgets count from the mean arrival, about 560 ps into a
+# tree that is balanced to the slices' own insertion delay.
+repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose

@@ -20,6 +20,12 @@ foreach macro {fakeregfile_64x64 fakeram_256x128} {
 }
 
 read_db $::env(ABSTRACT_ODB)
+
+# From a slice with its clock tree, the views carry the tree's latency.
+if {[info exists ::env(ABSTRACT_PROPAGATED)] && $::env(ABSTRACT_PROPAGATED)} {
+  set ::clock_tree_built 1
+  set ::slice_views 1
+}
 read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
