@@ -1,11 +1,15 @@
 # csyn_slice constraints for the flow and sign-off, in ps and fF
 set_units -time ps -capacitance fF
 
+# Sign-off names the mode. The flow runs in mode flow, which is func with
+# scan_en left free, so that the shift paths get their hold repair too.
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)] && $::env(SIGNOFF_MODE) ne ""} {
   set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SLICE_MODE)] && $::env(SLICE_MODE) ne ""} {
+  set mode $::env(SLICE_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift flow}} {
   error "slice.sdc: unknown mode $mode"
 }
 
@@ -30,8 +34,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # holds it by case analysis and no path is timed from it.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow times both inputs of every scan flop at the functional period.
+  # Paths from scan_en itself are not timed, since it only changes between modes.
+  set_false_path -from [get_ports scan_en]
 }
 
 # on-chip variation
@@ -42,7 +50,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeregfile_64x64 */fakeram_256x128}]
 
 # drive and load at every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off views leave clk undriven, because write_timing_model would add
+# the driver's delay to every arc.
+if {![info exists ::slice_views] || !$::slice_views} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers, which

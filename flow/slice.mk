@@ -30,7 +30,8 @@ SLICE_ORFS = mkdir -p $(SLICE_BUILD) && flock $(SLICE_BUILD)/flow.lock \
 	OR_SEED=7 \
 	OR_ARGS=
 
-.PHONY: slice-views slice-synth slice-floorplan slice-place slice-cts slice-picture slice-timing slice-cts-timing slice-trial slice-early slice-clean
+.PHONY: slice-views slice-synth slice-floorplan slice-place slice-cts slice-picture slice-timing slice-cts-timing slice-trial slice-early slice-clean \
+	slice-grt slice-route slice-finish slice-gds slice-eco slice-handoff slice-route-picture
 
 # SRAM Liberty copies without internal power
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/fakeregfile_64x64.lib $(SLICE_VIEWS)/fakeram_256x128.lib
@@ -59,13 +60,14 @@ $(SLICE_RESULTS)/2_floorplan.odb: $(SLICE_RESULTS)/1_synth.odb $(SLICE_ROOT)/flo
 	$(SLICE_ORFS) do-floorplan
 slice-floorplan: $(SLICE_RESULTS)/2_floorplan.odb
 
-# global placement, resizing and detailed placement
-$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_ROOT)/flow/slice/config.mk
+# global placement, scan chains, resizing and detailed placement
+$(SLICE_RESULTS)/3_place.odb: $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_ROOT)/flow/slice/config.mk \
+		$(addprefix $(SLICE_ROOT)/flow/common/,scan_stitch.tcl detail_place.tcl)
 	$(SLICE_ORFS) do-place
 slice-place: $(SLICE_RESULTS)/3_place.odb
 
 # clock tree, then the constraints again and timing repair
-$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_ROOT)/flow/common/post_cts.tcl
+$(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(addprefix $(SLICE_ROOT)/flow/common/,pre_cts.tcl post_cts.tcl)
 	$(SLICE_ORFS) do-cts
 slice-cts: $(SLICE_RESULTS)/4_cts.odb
 
@@ -90,6 +92,64 @@ $(SLICE_REPORTS)/slice_cts_timing.txt: $(SLICE_RESULTS)/4_cts.odb $(SLICE_ROOT)/
 slice-cts-timing: $(SLICE_REPORTS)/slice_cts_timing.txt
 
 slice-trial: slice-place slice-picture slice-timing
+
+# global route with repair at its parasitics, then detailed route, antenna repair and fill
+$(SLICE_RESULTS)/5_1_grt.odb: $(SLICE_RESULTS)/4_cts.odb
+	$(SLICE_ORFS) do-5_1_grt
+slice-grt: $(SLICE_RESULTS)/5_1_grt.odb
+
+$(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_1_grt.odb
+	$(SLICE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+slice-route: $(SLICE_RESULTS)/5_route.odb
+
+# final database, netlist and timing with extracted parasitics at both corners, then GDS
+$(SLICE_RESULTS)/6_final.odb: $(SLICE_RESULTS)/5_route.odb $(SLICE_ROOT)/flow/slice/final_report.tcl
+	$(SLICE_ORFS) do-finish
+slice-finish: $(SLICE_RESULTS)/6_final.odb
+
+$(SLICE_RESULTS)/6_final.gds: $(SLICE_RESULTS)/6_final.odb
+	$(SLICE_ORFS) do-gds
+slice-gds: $(SLICE_RESULTS)/6_final.gds
+
+# Hold ECO on the routed database where extraction leaves endpoints short,
+# then the final report and GDS again. Its results are the slice's final ones.
+SLICE_ECO = $(SLICE_BUILD)/eco
+SLICE_FINAL = $(SLICE_ECO)/results
+$(SLICE_FINAL)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.gds $(SLICE_ROOT)/flow/slice/eco.tcl
+	mkdir -p $(SLICE_FINAL) $(SLICE_ECO)/logs $(SLICE_ECO)/reports
+	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=eco \
+		LOG_DIR=$(SLICE_ECO)/logs REPORTS_DIR=$(SLICE_ECO)/reports \
+		SLICE_ECO_RESULTS=$(SLICE_FINAL) SLICE_ECO_DELAY_CELL=HB4xp67_ASAP7_75t_L > /dev/null
+	test -s $@
+
+$(SLICE_FINAL)/6_final.gds: $(SLICE_FINAL)/6_1_fill.odb $(SLICE_ROOT)/flow/slice/final_report.tcl
+	cp $(SLICE_FINAL)/6_1_fill.sdc $(SLICE_FINAL)/6_final.sdc
+	$(SLICE_ORFS) RESULTS_DIR=$(SLICE_FINAL) LOG_DIR=$(SLICE_ECO)/logs REPORTS_DIR=$(SLICE_ECO)/reports do-6_report do-gds
+slice-eco: $(SLICE_FINAL)/6_final.gds
+
+# Hand-off views of the routed slice, one session a corner
+SLICE_HANDOFF = $(SLICE_BUILD)/views_final
+SLICE_HANDOFF_FILES = $(addprefix $(SLICE_HANDOFF)/,csyn_slice.lef csyn_slice_slow.lib csyn_slice_typical.lib csyn_slice_fast.lib \
+	csyn_slice_slow.spef csyn_slice_typical.spef csyn_slice_fast.spef csyn_slice.v csyn_slice.sdc csyn_slice.gds)
+$(SLICE_HANDOFF_FILES) &: $(SLICE_FINAL)/6_final.gds $(SLICE_ROOT)/flow/slice/views.tcl $(SLICE_ROOT)/constraints/slice.sdc
+	mkdir -p $(SLICE_HANDOFF)
+	for corner in SS TT FF; do \
+		VIEW_CORNER=$$corner VIEW_OUT=$(SLICE_HANDOFF) VIEW_ODB=$(SLICE_FINAL)/6_final.odb \
+		VIEW_SDC=$(SLICE_ROOT)/constraints/slice.sdc VIEW_MACRO_VIEWS=$(SLICE_VIEWS) SIGNOFF_MODE=func \
+		openroad -no_init -threads 8 -exit $(SLICE_ROOT)/flow/slice/views.tcl \
+			> $(SLICE_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(SLICE_FINAL)/6_final.v $(SLICE_HANDOFF)/csyn_slice.v
+	cp $(SLICE_FINAL)/6_final.gds $(SLICE_HANDOFF)/csyn_slice.gds
+	cp $(SLICE_ROOT)/constraints/slice.sdc $(SLICE_HANDOFF)/csyn_slice.sdc
+slice-handoff: $(SLICE_HANDOFF_FILES)
+
+# layout picture of the routed slice
+$(SLICE_REPORTS)/slice_routed.png: $(SLICE_FINAL)/6_final.gds $(SLICE_ROOT)/flow/slice/picture.tcl
+	QT_QPA_PLATFORM=offscreen SLICE_ODB=$(SLICE_FINAL)/6_final.odb SLICE_PNG=$@ SLICE_WIRES=1 \
+		openroad -no_init -threads 1 -exit $(SLICE_ROOT)/flow/slice/picture.tcl > $(SLICE_BUILD)/logs/picture_routed.log 2>&1
+	test -s $@
+slice-route-picture: $(SLICE_REPORTS)/slice_routed.png
 
 # constraints and taps on the placed slice
 slice-early: $(SLICE_RESULTS)/3_place.odb

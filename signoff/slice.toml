@@ -2,10 +2,11 @@
 include = "signoff/slice.limits.toml"
 design = "designs/slice.json"
 
+# the routed database after the hold ECO (flow/slice.mk, slice-eco)
 [files]
 synth = "build/slice/results/1_2_yosys.v"
-odb = "build/slice/results/6_final.odb"
-gds = "build/slice/results/6_final.gds"
+odb = "build/slice/eco/results/6_final.odb"
+gds = "build/slice/eco/results/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -13,6 +13,7 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(SLICE_FILES)
 export SDC_FILE = $(SLICE_ROOT)/constraints/slice.sdc
 export SLICE_SDC = $(SDC_FILE)
+export SLICE_MODE = flow
 
 # macros: kit abstracts, run-time Liberty copies without internal power
 SLICE_MACROS = fakeregfile_64x64 fakeram_256x128
@@ -32,14 +33,14 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
-# Floorplan: a 1:1.5 portrait outline with 1.08 um of margin. A trial at
-# 96.12 x 144.18 um placed 4,141 um2 of cells (taps included) in 9,541 um2
-# of rows, the macros, keep-outs and pocket taking 3,803 um2 of the core. For
-# 51% the rows need 8,120 um2, so (W - 2.16) (1.5 W - 2.16) = 11,923 gives
-# W = 90.95 um; 90.72 um is the nearest width whose core is a whole number
-# of sites and rows.
-export SLICE_WIDTH ?= 90.72
-export SLICE_HEIGHT ?= 136.08
+# Floorplan: a 1:1.5 portrait outline with 1.08 um of margin, frozen with the
+# RTL. Routed on 90.72 x 136.08 um, the slice had 4,361 um2 of cells and the
+# macros, keep-outs and pockets took 3,820 um2 of the core. With the revision's
+# 8% more logic (4,710 um2) at 55%, the core is 8,564 + 3,820 = 12,384 um2, so
+# (W - 2.16) (1.5 W - 2.16) = 12,384 gives W = 92.66 um: 1,716 sites wide and
+# 515 rows tall.
+export SLICE_WIDTH ?= 92.664
+export SLICE_HEIGHT ?= 139.05
 export DIE_AREA = 0 0 $(SLICE_WIDTH) $(SLICE_HEIGHT)
 export CORE_AREA = 1.08 1.08 $(shell echo "$(SLICE_WIDTH) - 1.08" | bc) $(shell echo "$(SLICE_HEIGHT) - 1.08" | bc)
 export FOOTPRINT_TCL = $(SLICE_FLOW)/floorplan.tcl
@@ -51,13 +52,28 @@ export PDN_TCL = $(SLICE_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# placement
+# placement, then scan chains by location
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# After the tree each chain visits its flops in 5 ps steps of clock arrival,
+# latest first, which took the scan inputs short of 6 ps of hold from 617 to 170.
+export SCAN_SKEW_STEP = 5
 
 # clock tree and repair
+export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_DELAY_CELLS = HB*_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 0
+
+# Hold is repaired to 6 ps, which flat timing at the top loses against the slice alone.
+export HOLD_SLACK_MARGIN = 6
+
+# final timing with the extracted parasitics at each corner
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_report.tcl
