@@ -8,7 +8,7 @@ include tests/verify.mk
 include scripts/checks.mk
 
 .PHONY: views tables cases model-test bench early check-floorplan check-floorplan-slice check-floorplan-top \
-	mutants ci signoff signoff-slice signoff-top
+	mutants ci signoff signoff-slice signoff-top handoff
 
 # SRAM Liberty copies without internal power, for the flows and sign-off
 views: slice-views
@@ -60,14 +60,15 @@ mutants:
 # what .ci/run calls: the benches, the slice placed and held to its checks, early sign-off
 ci: model-test bench coverage four-state slice-place check-floorplan early $(if $(filter 1,$(MUTANTS)),mutants)
 
-# Full rebuild and sign-off of every level. The flows stop at placement for
-# now, so these fail until clock tree, routing and views exist.
-signoff-slice:
-	@echo "signoff-slice: the slice flow ends at placement; clock tree, routing and GDS are not written yet" >&2
-	@exit 1
+# Full rebuild and sign-off of every level from a clean checkout, then the
+# own checks. Each sign-off run fails the target on a miss: make -k runs the rest.
+signoff-slice: slice-handoff
+	signoff run signoff/slice.toml -j 8 --record --out build/signoff_slice
 
-signoff-top:
-	@echo "signoff-top: the top flow ends at placement; clock tree, routing and GDS are not written yet" >&2
-	@exit 1
+signoff-top: top-final top-handoff
+	signoff run signoff/top.toml -j 8 --record --out build/signoff_top
 
-signoff: signoff-slice signoff-top
+signoff: signoff-slice signoff-top own-checks own-checks-bad
+
+# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
+handoff: slice-handoff top-handoff

@@ -27,31 +27,33 @@ the west stack.
 
 Utilization is standard-cell area (taps, buffers and the clock tree included,
 fill and decap excluded) over the core less the macros, their keep-outs and
-the blocked pockets. The outline is derived from the trial placement at
-``S = 2``:
+the blocked pockets. The first outline (90.72 x 136.08 um) came from the trial
+placement: 51.4% placed, but 54.2% once routed, since the clock tree and the
+hold buffers at the SRAM inputs added about 220 um2. That would leave the
+revision near 58%. The frozen outline is therefore derived from the routed
+slice:
 
 .. list-table::
    :header-rows: 1
 
    * - quantity
      - value
-   * - placed standard-cell area, base (run ``slice-place-s2``)
-     - 4,141 um2
+   * - routed standard-cell area, base (first outline)
+     - 4,361 um2
    * - the same with the revision's 8% more logic
-     - 4,472 um2
-   * - macros, keep-outs and pocket
-     - 3,803 um2
-   * - usable core for 51% in the base
-     - 8,120 um2
+     - 4,710 um2
+   * - macros, keep-outs and pockets
+     - 3,820 um2
+   * - usable core for 55% in the revision
+     - 8,564 um2
    * - core, ``(W - 2.16) (1.5 W - 2.16)``
-     - 11,923 um2, so ``W`` = 90.95 um
-   * - outline, on whole sites and rows
-     - 90.72 x 136.08 um
-   * - utilization measured (run ``slice-place-s2`` b), base and revision
-     - 51.4%, and 55.6% with 8% more logic
-
-The clock tree and hold repair add to the cell area, so the outline is checked
-again on the routed trial before it is frozen.
+     - 12,384 um2, so ``W`` = 92.66 um
+   * - outline, on whole sites (0.054 um) and rows (0.27 um)
+     - 92.664 x 139.05 um (12,885 um2)
+   * - utilization on the frozen outline at global route, base
+     - 51.1% (4,357 um2 over 8,528 um2)
+   * - the same with 8% more logic
+     - 55.2%
 
 Top
 ---
@@ -73,11 +75,14 @@ registers.
      - derivation
      - value
    * - width
-     - 15 + 4 x 90.72 + 3 x 12 + 30
-     - 443.88 um
+     - 15 + 4 x 92.664 + 3 x 12 + 30
+     - 451.656 um
    * - height
-     - 5 + 2 x 136.08 + 12 + 5
-     - 294.16 um
+     - 5 + 2 x 139.05 + 12 + 5
+     - 300.1 um
+   * - area
+     - 
+     - 135,542 um2
 
 The transport pins are on the east edge, the scenario stream and time base on
 the west edge, and the AXI4-Lite and scan pins on the north edge. ``clk`` and
@@ -88,10 +93,19 @@ to M7, and M8 and M9 carry the supply mesh.
 Clocks
 ------
 
-The top's clock runs north from its pin to the center channel and splits
-there as an H-tree to four taps, one for each column. Each tap drives the two
-slice clock pins that face each other across the center channel, and the top's
-own registers hang off the same tree. ``s_axil_aclk`` has its own small tree in
-the register block, balanced to the ``clk`` tree so that the paths between the
-two need little hold repair. The clock trees are built in the next pass of the
-flow; the trial placements in ``runs/`` have ideal clocks.
+``clk`` runs north from its pin in the middle vertical channel to the center
+channel and splits there as an H to four taps, one over each column, drawn by
+``flow/top/clock_tree.tcl`` with equal arms (102.7 um, then 51.4 um for the
+first outline's pitch). Each tap is a pair of buffers. One drives the two slice
+clock pins of its column directly, and the other roots the tree of the top's
+own registers nearest to it, which the tree builder builds below the tap and
+below each clock gate.
+
+The tree builder does not balance those trees against each other, and a
+slice's registers see its clock pin plus the slice's own insertion delay
+(about 256 ps at the slow corner, the mean of the view's minimum and maximum
+clock-tree paths). ``flow/top/cts.tcl`` therefore delays every branch at its
+root, a gated branch in front of its gate, until its mean arrival meets the
+latest branch. ``s_axil_aclk`` has its own small tree in the register block,
+and buffers at its pin bring its mean arrival to that of ``clk`` at the
+register block.

@@ -461,3 +461,12 @@ fraction units, and ``{f_int, f_frac}`` advances by ``S r``. The code rate
 takes ``r`` times the signal's code-to-carrier ratio into an 18-bit fraction
 below ``r_c`` (``ctx1[63:48]`` and ``ctx3[63:62]``). The visit pipeline
 already has the stage that the term needs, so the latency does not change.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``f644ea2``, with the slice
+outline at 92.664 x 139.05 um (12,885 um2) and the top die at 451.656 x
+300.1 um (135,542 um2), derived in :doc:`floorplan`. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+the high-dynamics revision keeps this outline and every pin.

@@ -24,7 +24,7 @@ sdc = ["constraints/top.sdc"]
 [[macro]]
 name = "csyn_slice"
 lef = "$slice_views/csyn_slice.lef"
-gds = "build/slice/results/6_final.gds"
+gds = "$slice_views/csyn_slice.gds"
 lib = { slow = "$slice_views/csyn_slice_slow.lib", typical = "$slice_views/csyn_slice_typical.lib", fast = "$slice_views/csyn_slice_fast.lib" }
 
 # SRAMs inside the slices: the kit's abstracts, the project's models, and

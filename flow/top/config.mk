@@ -101,8 +101,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# GDS: the slices' layout from the slice build; its SRAM cells are empty
-TOP_SLICE_GDS ?= $(TOP_ROOT)/build/slice/results/6_final.gds
+# Global route without its repair: after 584 hold buffers there, detailed
+# placement found no room for two gain-bus registers (DPL-0036). The tree
+# step's repair stands, and a scripted ECO on the routed database mends the rest.
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# GDS: the slices' layout from their hand-off views; its SRAM cells are empty
+TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/csyn_slice.gds
 export ADDITIONAL_GDS = $(TOP_SLICE_GDS)
 export GDS_ALLOW_EMPTY = fake.*
 
