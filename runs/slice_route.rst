@@ -94,6 +94,16 @@ and blocked pockets.
      - 4,364
      - 54.3%
      - 801
+   * - e, frozen outline
+     - ECO, GDS, views and sign-off
+     - +61.6
+     - 0
+     - +5.8
+     - 0
+     - 0
+     - 4,360
+     - 51.1%
+     - 714
 
 The figures of runs a and b are the flow's own estimates after repair, on
 placement parasitics. Runs c and d are timed with the extracted parasitics
@@ -337,3 +347,20 @@ check stops at its layer check on a routed database (``dbWire`` has no
 ``getGeometry`` there), so only its utilization line is used for the routed
 runs. Flat timing with the top, the scan shift simulation and the top's use
 of the new views were not run.
+
+Run e: the frozen outline
+-------------------------
+
+Routed, run d held 54.3% by the floorplan document's definition, so the
+revision's 8% more logic would have put it near 58%. The outline was derived
+again from run d's cell area (:doc:`../doc/floorplan`) as 92.664 x 139.05 um
+and the flow run on it unchanged, from synthesis to views (commit 7618402's
+flow, built with ``SLICE_WIDTH`` and ``SLICE_HEIGHT`` on the command line
+before they became the defaults). The tree stage took 649 hold cells, global
+route 36 and the ECO 29; the router ended without violations::
+
+   slow  setup WNS    61.6 ps  TNS       0.0 ps  hold WNS    21.8 ps  TNS       0.0 ps
+   fast  setup WNS   250.7 ps  TNS       0.0 ps  hold WNS     5.8 ps  TNS       0.0 ps
+
+It has 30,754 cells with taps (4,360 um2) over 8,528 um2 of usable core,
+51.1%, and 8.9% SLVT. Its picture is ``runs/slice_route/slice_routed_frozen.png``.
