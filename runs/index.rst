@@ -2,10 +2,10 @@ Runs
 ====
 
 Every run that decided something, with its record. Figures are at the slow
-corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty. All
-runs so far end at placement, so the clocks are ideal, hold is not yet
-repaired and no DRC has been run. Overflow is from a global-route estimate on
-the placed database.
+corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps setup uncertainty.
+Placement runs have ideal clocks and no hold repair, and their overflow is a
+global-route estimate. Routed runs are timed with extracted parasitics, with
+hold at the fast corner, and their DRC is the router's count.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +142,28 @@ the placed database.
      - not meaningful
      - not run
      - not run
+   * - :doc:`slice-route <slice_route>` d
+     - 5410026, first outline
+     - ECO, GDS, sign-off
+     - 90.72 x 136.08
+     - 30,775
+     - 4,364
+     - +75.4
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+   * - :doc:`slice-route <slice_route>` e
+     - f644ea2, frozen outline
+     - ECO, GDS, sign-off
+     - 92.664 x 139.05
+     - 30,754
+     - 4,360
+     - +61.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

@@ -261,6 +261,18 @@ def check_slice(block, report):
                 "navigation pins east, west context stack mirrored with pins east, east stack pins west")
 
 
+def wire_layers(wire):
+    """Layers that a routed wire uses, read with the wire decoder."""
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layers = set()
+    while decoder.next() != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None:
+            layers.add(layer)
+    return layers
+
+
 def check_layers(block, level, settings, report):
     wanted = LEVELS[level]["max_layer"]
     given = settings.get("MAX_ROUTING_LAYER")
@@ -279,11 +291,8 @@ def check_layers(block, level, settings, report):
         wire = net.getWire()
         if net.getSigType() in ("POWER", "GROUND") or wire is None:
             continue
-        for box in wire.getGeometry():
-            layer = box.getTechLayer()
-            if layer is not None and layer.getRoutingLevel() > top:
-                high.add(net.getName())
-                break
+        if any(layer.getRoutingLevel() > top for layer in wire_layers(wire)):
+            high.add(net.getName())
     report.item("layers/signals", not high, f"signals above {wanted}: {sorted(high)[:4]}" if high else f"no signal pin or wire above {wanted}")
     supply_top = tech.findLayer(LEVELS[level]["supply_layer"]).getRoutingLevel()
     levels = set()

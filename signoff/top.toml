@@ -25,6 +25,7 @@ sdc = ["constraints/top.sdc"]
 name = "csyn_slice"
 lef = "$slice_views/csyn_slice.lef"
 gds = "$slice_views/csyn_slice.gds"
+report = "build/signoff_slice/report.json"
 lib = { slow = "$slice_views/csyn_slice_slow.lib", typical = "$slice_views/csyn_slice_typical.lib", fast = "$slice_views/csyn_slice_fast.lib" }
 
 # SRAMs inside the slices: the kit's abstracts, the project's models, and
