@@ -164,6 +164,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +5.8 (FF)
      - 0
      - 0
+   * - :doc:`top-route <top_route>` a
+     - f644ea2, frozen die
+     - GDS, sign-off
+     - 451.656 x 300.1
+     - 51,220 own (with taps)
+     - 6,066
+     - -158 (sign-off, SS)
+     - -2,034 (62 endpoints)
+     - -71 (FF, 466 endpoints)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

@@ -4,7 +4,7 @@ PYTHON ?= python3
 CHECK_BUILD ?= build/checks
 
 # final databases and netlists
-CHECK_SLICE_ODB ?= build/slice/results/6_final.odb
+CHECK_SLICE_ODB ?= build/slice/eco/results/6_final.odb
 CHECK_TOP_ODB ?= build/top/results/6_final.odb
 CHECK_TOP_SYNTH ?= build/top/results/1_2_yosys.v
 CHECK_SLICE_CHAINS ?= build/slice/reports/scan_chains.txt

@@ -2,6 +2,10 @@
 include = "signoff/top.limits.toml"
 design = "design.json"
 
+# s_axil_aclk is clk divided by two outside the block, its rising edges on
+# clk's, so paths between them are timed and no synchronizer stands between
+related_clocks = [["clk", "s_axil_aclk"]]
+
 # Slice views: the slice build's, or with -D slice_views=FOLDER an abstract of
 # a placed slice for an early run
 [vars]
@@ -149,3 +153,10 @@ sources.VSS = [
   ["M9", 345, 246], ["M9", 345, 254], ["M9", 355, 246], ["M9", 355, 254],
   ["M9", 395, 246], ["M9", 395, 254], ["M9", 405, 246], ["M9", 405, 254],
 ]
+
+# AXI4-Lite addresses are byte addresses of 32-bit registers, so the two
+# low address bits select nothing
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "byte address bits below the 32-bit register word"

@@ -10,62 +10,76 @@ streams, interpolates them to 1 GS/s in two halfbands and upconverts them to a
 1 GHz cycle. It is built in ASAP7 with OpenROAD-flow-scripts and the project's
 own Tcl hooks.
 
-![Placed slice, run slice-place-s2 b](runs/slice_place_s2/slice_placed.png)
+![Routed slice on the frozen outline, run slice-route e](runs/slice_route/slice_routed_frozen.png)
 
-The placed slice (run `slice-place-s2` b): the navigation store against the
-west edge, the two context-macro stacks facing each other across the carrier
-corridor, and the signal pins on the south edge.
+The routed slice (run `slice-route` e, 92.664 x 139.05 um): the navigation
+store against the west edge, the two context-macro stacks facing each other
+across the carrier corridor, and the signal pins on the south edge.
 
 ## Targets and results
 
-Figures are from commit f0be97e and the runs named; the run table is in
-`runs/index.rst`. No level is signed off yet.
+Figures are from commit TOPCOMMIT and the runs named; the run table is in
+`runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
+frozen at commit f644ea2.
 
 | target | specification | measured | run or check |
 |---|---|---|---|
-| throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | bench `workload` (signoff bench, both figures) |
-| main clock | 1.0 GHz at SS 0.63 V 100 C with OCV | slice +138.9 ps after placement, ideal clocks | `slice-place-s2` b |
-| top's own timing | 1.0 GHz | -301 ps after placement on its own paths; the sample path is not yet held in its band | `top-trial-s2` c |
-| hold at the fast corner | met | not run (no clock tree yet) | |
+| throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | bench `workload` |
+| main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | `slice-route` e, sign-off `slack` |
+| hold, slice | met at the fast corner | +5.8 ps at FF | `slice-route` e, sign-off `slack` |
+| main clock, top | 1.0 GHz | -158 ps setup at SS, 62 endpoints, before its ECO | `top-route` a, sign-off `slack` |
+| hold, top | met at the fast corner | -71 ps at FF, 466 endpoints | `top-route` a, sign-off `slack` |
 | samples per visit | 2 to 4 | 2 | `slice-synth-s4`, `slice-synth-s2` |
-| slice size | about 27,000 cells | 27,679 placed cells without taps | `slice-place-s2` b |
-| slice utilization | about 51% base, 55% revision | 51.4% | floorplan check on `slice-place-s2` b |
-| top pipeline latency | at most 21 cycles | 16 cycles, word r at T = 110 + r | bench, every run |
-| SLVT share | at most 25% | 9.3% of slice cells | `slice-place-s2` b |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | not run | |
-| routing layers | slice M1 to M5, top to M7 | settings held by the floorplan check | `make check-floorplan` |
-| scan | 8 chains per slice, 8 at the top | scan flops swapped in, chains not stitched | floorplan check |
+| slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | sign-off `size`, `slice-route` e |
+| slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um; 51.1% base, 55.2% estimated with 8% more logic | `slice-route` e, `doc/floorplan.rst` |
+| top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels | `flow/top/config.mk` |
+| top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | bench, `make check-latency` |
+| SLVT share | at most 25% | slice 8.9%, top 5.0% | `make check-targets-slice`, `check-targets-top` |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD, 0.22% VSS; top 9.06% VDD | sign-off `ir` |
+| clock slew | 60 ps at TT | slice 40.9 ps, top 101 ps | sign-off `clocks` |
+| coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | sign-off `coverage` |
+| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains and 72 of 72 through the top shift clean | `make scan-shift-slice`, `scan-shift-top` |
 
 ## What is closed and what is open
 
-Closed: the specification and the review table (`doc/`), the bit-exact model,
-the RTL of both levels, the top-level testbench (ten runs) and the slice's own
-bench (six runs), which pass on the RTL with the mutant bars met at both
-levels, and placement of the slice on its floorplan with positive slack.
+Closed: the specification, the review table and the RTL of both levels, which
+is frozen; the bit-exact model; both benches with coverage and the mutant bars
+in CI; the four-state run; the slice from RTL to GDS and hand-off views on its
+frozen outline, where sign-off passes every check except `gatesim`.
 
-Open: the top's own timing at placement (-301 ps, because nothing yet holds
-the sample path in the east band, see `runs/top_trial.rst`); clock trees, scan
-stitching, routing, GDS and the hand-off views; sign-off past the bench
-(`signoff/pending`); coverage in CI; better tests for the mutant survivors
-listed in `runs/mutants.rst`; the high-dynamics revision. A full
-`make signoff` fails at the first step past placement, by design, until the
-flow goes further.
+Open:
+- Slice `gatesim`: the `test=reset` run mismatches on the synthesized and the
+  final netlists from every start, while the RTL passes and sign-off proves
+  both netlists equal to it (`signoff/pending`). The cause is not found.
+- The top (run `top-route` a) is routed to GDS with no router violations, its
+  chains shift clean and sign-off passes bench, coverage, mutants, gatesim,
+  equiv, rtl, lvs and routing, but it misses setup (-158 ps), hold at FF
+  (-71 ps), slew, clock slew and port skew, and static drop (9.06% on VDD
+  against 2.5%). Its global route ran without repair, which left the slew
+  misses, and a scripted ECO on the routed top is the next step. Each miss
+  is a row in `signoff/pending` with its figure; `runs/top_route.rst` has the
+  record.
+- Flat timing across the hierarchy: written and seen to fail on a bad input
+  (`runs/own_checks.rst`), not yet run on these two routed databases.
+- The high-dynamics revision.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the sign-off of every
 level; only `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the
-asap7 platform, OpenROAD, Yosys with slang, Verilator, KLayout, Python 3 with
-NumPy and pytest.
+asap7 platform, OpenROAD, OpenSTA, Yosys with slang, Verilator, Icarus
+Verilog, KLayout, Python 3 with NumPy and pytest.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench` and mutants at both levels, the slice through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels, the four-state run, the slice through placement with its floorplan check, and `signoff run --early` on every level |
+| `make -k signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then the own checks and their failing cases |
+| `make handoff` | hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
+| `make own-checks`, `make own-checks-bad` | Vt mix, utilization, latency, flat timing and scan shift on the final databases, and each check on its planted fault |
 | `make cases` | regenerates the testbench cases from the model |
-| `make slice-place`, `make top-trial` | the flows through placement, with pictures and timing |
-| `make signoff` | full rebuild and sign-off (fails until routing exists) |
 
 The documents are in `doc/`: the specification, the interface, the floorplan
-and clocking, integration notes and the design review.
+and clocking, integration notes and the design review. The runs and their
+records are in `runs/`.
