@@ -297,14 +297,47 @@ of chain 3 low::
    3     538       no     stuck at 0  FAIL
    scan shift slice: FAIL (7 of 8 chains, 1206 cycles, lengths 538 to 539)
 
+On the routed databases
+-----------------------
+
+Run on the frozen slice (``slice-route`` e, after its ECO) and the first routed
+top (``top-route`` a), with sign-off's netlists and parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Vt mix and utilization, slice
+     - pass: 8.9% SLVT of 30,754 cells, 51.1% utilization
+   * - Vt mix and utilization, top
+     - pass: 5.0% SLVT of 51,220 cells, 26.1%
+   * - scan shift, slice
+     - pass: 8 of 8 chains, lengths 538 and 539
+   * - scan shift, top
+     - pass: 72 of 72 chains, lengths 97 to 877
+   * - flat timing
+     - fail: 0 of 4 sessions clean
+
+Flat timing, worst slack in ps (endpoints failing) and the worst path through
+a slice pin::
+
+   func  slow  setup -158.2 (63)   hold -43.7 (88)    slice pins: setup +96.5, hold +12.8
+   func  fast  setup +142.1        hold -70.9 (605)   slice pins: setup +227.5, hold -62.3
+   shift slow  setup +2391.9       hold -43.7 (88)
+   shift fast  setup +2642.1       hold -70.9 (605)
+
+It also found 4,284 top nets without parasitics, all inside the wire-stage
+pipelines (``g_wire[*].u_*_pipe``), which the top's netlist keeps as modules
+of their own. So the flat figures for those nets rest on no wire load. That
+name mapping between the top's SPEF and its hierarchy is open.
+
 Not run yet
 -----------
 
-The top has no routed database, scan chains or clock tree yet, so flat timing
-with propagated clocks and the top's scan shift have not passed, and no
-check has run on the high-dynamics revision. Once both levels are routed and
-signed off, ``make own-checks`` runs all five checks on the final files and
-``make own-checks-bad`` repeats the bad cases. Flat timing reads sign-off's
+No check has run on the high-dynamics revision. ``make own-checks`` runs all
+five checks on the final files and ``make own-checks-bad`` repeats the bad
+cases. Flat timing reads sign-off's
 ``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from
 ``build/signoff_slice`` and ``build/signoff_top``. The latency check reads the
 top's synthesized netlist.

@@ -18,7 +18,7 @@ across the carrier corridor, and the signal pins on the south edge.
 
 ## Targets and results
 
-Figures are from commit TOPCOMMIT and the runs named; the run table is in
+Figures are from the flow of commit 7618402 and the runs named; the run table is in
 `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
 frozen at commit f644ea2.
 
@@ -59,8 +59,10 @@ Open:
   misses, and a scripted ECO on the routed top is the next step. Each miss
   is a row in `signoff/pending` with its figure; `runs/top_route.rst` has the
   record.
-- Flat timing across the hierarchy: written and seen to fail on a bad input
-  (`runs/own_checks.rst`), not yet run on these two routed databases.
+- Flat timing across the hierarchy (`make flat-timing`, on both routed
+  databases) fails: the top's own setup and hold misses, hold -62.3 ps at FF
+  through the slice pins, and 4,284 nets inside the top's wire-stage modules
+  without parasitics, a name mapping not solved yet (`runs/own_checks.rst`).
 - The high-dynamics revision.
 
 ## Tools
