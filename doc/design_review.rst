@@ -29,7 +29,8 @@ bench runs as in ``designs/slice.json``, and sign-off checks by their names in
        ``s_axis_scn_tready`` wait for round 0.
      - ``reset_clk`` (reset in mid-traffic with all channels on, output equal
        to the model's cleared output); slice ``reset``; ``gatesim`` (every run
-       on both netlists from random starts, not run yet); ``make four-state``
+       on both netlists from random starts: the top passes; the slice's
+       ``reset`` run fails, listed in ``signoff/pending``); ``make four-state``
    * - DR-2
      - A 32-bit code phase that holds the chip index leaves 21 to 23 fraction
        bits, so C/A at zero Doppler runs 5.4 chip/s slow.
@@ -74,7 +75,7 @@ bench runs as in ``designs/slice.json``, and sign-off checks by their names in
      - Every clock gate's enable includes its domain's reset, inside the
        clock-gate wrapper.
      - ``reset_clk``, ``reset_axi`` and slice ``reset`` on RTL; on both
-       netlists in ``gatesim`` (not run yet)
+       netlists in ``gatesim`` (top passes, slice ``reset`` fails and is listed)
    * - DR-7
      - A credit or a sample sent just before a slice's reset arrives after the
        top's counters were cleared.
@@ -106,14 +107,15 @@ bench runs as in ``designs/slice.json``, and sign-off checks by their names in
      - serious
      - The flow and sign-off read run-time copies of the macro views without
        internal power.
-     - ``power`` at the slice (1.2 and 3.0 mW per macro, not run yet)
+     - ``power`` at the slice (1.2 and 3.0 mW per macro): passes, 19.9 mW
    * - DR-11
      - One source point per 50 um bump reads 2.4 to 3.0% of drop in the top,
        over its share.
      - serious
      - 0.5% for the slice and 2.5% for the top, each bump modelled as points
        on the straps under its pad.
-     - ``ir`` at both levels with the stated feed (not run yet)
+     - ``ir`` at both levels with the stated feed: the slice passes (0.25% on
+       VDD), the top misses (9.06% on VDD, listed)
    * - DR-12
      - A stage added in the revision moves every sample by 1 ns against the
        base calibration.
@@ -189,7 +191,8 @@ bench runs as in ``designs/slice.json``, and sign-off checks by their names in
      - serious
      - Integration may add at most 20 ps between the pins, and the SDC adds it
        to the uncertainty between the two clocks.
-     - ``slack`` (inter-clock setup and hold, not run yet); integration
+     - ``slack`` (inter-clock setup and hold: the top misses hold at FF into the
+       register block, listed); integration
        notes
    * - C4
      - The host could pair one epoch's time of week with the next epoch's time
