@@ -47,6 +47,18 @@ that drives 35 fF at 455 ps of slew::
    hold/func/FF: -0.071 ns, u_axil.access_address[2] to u_registers.select[37];
    466 of 12,847 endpoints miss
 
+Sign-off of run ``top-route`` a, with those misses as pending rows::
+
+   SIGNOFF OPEN top (not signed off): 22 passed; open: macros, ir, drc, slack,
+   clocks, electrical, levels
+
+It passes bench (1.000 word per cycle, 512 channels), coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, placement, grid, routing, lvs,
+power and the constraint checks. DRC found 540 shapes of M6.W.2 (vertical M6
+wider than 640 nm) and 71 of V7.M7.EN.1, all at x = 225.73 um in the middle
+vertical channel, and static drop reads 9.06% on VDD at a clock buffer in the
+center channel. ``levels`` stays open while the slice's own run is open.
+
 The next step is a scripted ECO on this database with the extracted
 parasitics: slew and capacitance repair, then setup and hold, an incremental
 route, and sign-off again. Sign-off's verdict per check is in
