@@ -51,14 +51,15 @@ Open:
 - Slice `gatesim`: the `test=reset` run mismatches on the synthesized and the
   final netlists from every start, while the RTL passes and sign-off proves
   both netlists equal to it (`signoff/pending`). The cause is not found.
-- The top (run `top-route` a) is routed to GDS with no router violations, its
-  chains shift clean and sign-off passes bench, coverage, mutants, gatesim,
-  equiv, rtl, lvs and routing, but it misses setup (-158 ps), hold at FF
-  (-71 ps), slew, clock slew and port skew, and static drop (9.06% on VDD
-  against 2.5%). Its global route ran without repair, which left the slew
-  misses, and a scripted ECO on the routed top is the next step. Each miss
-  is a row in `signoff/pending` with its figure; `runs/top_route.rst` has the
-  record.
+- The top (run `top-route` a) is routed to GDS with no router violations and
+  its chains shift clean. Sign-off ends OPEN: 22 checks pass (bench,
+  coverage, mutants, gatesim, equiv, rtl, crossings, lvs and routing among
+  them), and it misses setup (-158 ps), hold at FF (-71 ps), slew, clock slew
+  and port skew, static drop (9.06% on VDD against 2.5%), and DRC (M6.W.2 and
+  V7.M7.EN.1 shapes in the middle vertical channel). Its global route ran
+  without repair, which left the slew misses, and a scripted ECO on the
+  routed top is the next step. Each miss is a row in `signoff/pending` with
+  its figure, and `runs/top_route.rst` has the record.
 - Flat timing across the hierarchy (`make flat-timing`, on both routed
   databases) fails: the top's own setup and hold misses, hold -62.3 ps at FF
   through the slice pins, and 4,284 nets inside the top's wire-stage modules
