@@ -131,7 +131,7 @@ slice-eco: $(SLICE_FINAL)/6_final.gds
 SLICE_HANDOFF = $(SLICE_BUILD)/views_final
 SLICE_HANDOFF_FILES = $(addprefix $(SLICE_HANDOFF)/,csyn_slice.lef csyn_slice_slow.lib csyn_slice_typical.lib csyn_slice_fast.lib \
 	csyn_slice_slow.spef csyn_slice_typical.spef csyn_slice_fast.spef csyn_slice.v csyn_slice.sdc csyn_slice.gds)
-$(SLICE_HANDOFF_FILES) &: $(SLICE_FINAL)/6_final.gds $(SLICE_ROOT)/flow/slice/views.tcl $(SLICE_ROOT)/constraints/slice.sdc
+$(SLICE_HANDOFF_FILES) &: $(SLICE_FINAL)/6_final.gds $(SLICE_ROOT)/flow/slice/views.tcl $(SLICE_ROOT)/flow/common/corner_views.tcl $(SLICE_ROOT)/constraints/slice.sdc
 	mkdir -p $(SLICE_HANDOFF)
 	for corner in SS TT FF; do \
 		VIEW_CORNER=$$corner VIEW_OUT=$(SLICE_HANDOFF) VIEW_ODB=$(SLICE_FINAL)/6_final.odb \

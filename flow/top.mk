@@ -39,7 +39,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # not a prerequisite, so that building the top never reruns the slice flow:
 # make slice-place first.
 $(TOP_ABSTRACT)/csyn_slice.lef $(TOP_ABSTRACT)/csyn_slice_slow.lib $(TOP_ABSTRACT)/csyn_slice_typical.lib $(TOP_ABSTRACT)/csyn_slice_fast.lib &: \
-		$(TOP_ROOT)/flow/top/slice_abstract.tcl $(TOP_ROOT)/constraints/slice.sdc
+		$(TOP_ROOT)/flow/top/slice_abstract.tcl $(TOP_ROOT)/flow/common/corner_views.tcl $(TOP_ROOT)/constraints/slice.sdc
 	test -f $(TOP_SLICE_PLACED) || { echo "no placed slice at $(TOP_SLICE_PLACED): run make slice-place"; exit 1; }
 	mkdir -p $(TOP_ABSTRACT)
 	for corner in SS TT FF; do \
@@ -91,7 +91,7 @@ top-final: $(TOP_RESULTS)/6_final.gds
 TOP_HANDOFF = $(TOP_BUILD)/views_final
 TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/,csyn_top.lef csyn_top_slow.lib csyn_top_typical.lib csyn_top_fast.lib \
 	csyn_top_slow.spef csyn_top_typical.spef csyn_top_fast.spef csyn_top.v csyn_top.sdc csyn_top.gds)
-$(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl $(TOP_ROOT)/constraints/top.sdc
+$(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl $(TOP_ROOT)/flow/common/corner_views.tcl $(TOP_ROOT)/constraints/top.sdc
 	mkdir -p $(TOP_HANDOFF)
 	for corner in SS TT FF; do \
 		VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_ODB=$(TOP_RESULTS)/6_final.odb \

@@ -780,6 +780,18 @@ def random_setup(rng, s, c, signal=None, chips_before_end=None, boundary=False, 
     return {"signal": signal, "b": b, "current": current, "payloads": payloads, "g2_start": g2_start}
 
 
+
+def stream_setups(segment, rng, pairs, signal, t0):
+    """Random DOPPLER, CODE and CHANNEL records for each (slice, channel), streamed from t0."""
+    setups = {}
+    items = []
+    for s, c in pairs:
+        setups[s, c] = random_setup(rng, s, c, signal)
+        for kind in (DOPPLER, CODE, CHANNEL):
+            items.append((s, c, kind, setups[s, c]["payloads"][kind]))
+    _, t = stream(segment, items, t0)
+    return setups, t
+
 def check_lateness(case, expected=()):
     """Every record that the model counts late must be one that the plan meant to be late."""
     for rec in case.records:
@@ -1077,13 +1089,7 @@ def nav_every_slice(segment, rng, signal, t):
     new = {s: (48 + 2 * s, 3) for s in range(8)}
     extra = {s: [(32 + s, 0), (49 + 2 * s, 2)] for s in range(8)}
     pairs = [(s, c) for s in range(8) for c, _ in [old[s], new[s]] + extra[s]]
-    setups = {}
-    items = []
-    for s, c in pairs:
-        setups[s, c] = random_setup(rng, s, c, signal)
-        for kind in (DOPPLER, CODE, CHANNEL):
-            items.append((s, c, kind, setups[s, c]["payloads"][kind]))
-    _, t = stream(segment, items, t)
+    setups, t = stream_setups(segment, rng, pairs, signal, t)
 
     # whole words, one slice after another and one word a slice at a time
     words = {}
@@ -1141,13 +1147,7 @@ def case_navigation():
     segment.frame(10)
     pairs = [(2, 10), (2, 18), (5, 30), (5, 31), (0, 45)]
     signal = 3
-    setups = {}
-    items = []
-    for s, c in pairs:
-        setups[s, c] = random_setup(rng, s, c, signal)
-        for kind in (DOPPLER, CODE, CHANNEL):
-            items.append((s, c, kind, setups[s, c]["payloads"][kind]))
-    _, after = stream(segment, items, 200)
+    setups, after = stream_setups(segment, rng, pairs, signal, 200)
 
     # back-to-back words for two channels of one slice
     word_a = rng.getrandbits(128)

@@ -4,17 +4,12 @@
 # corner's clock-to-output.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. common corner_views.tcl]
 set corner $::env(ABSTRACT_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set out $::env(ABSTRACT_OUT)
 
-foreach vt {L R SL} {
-  foreach part {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${part}_${vt}VT_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
+read_corner_cells $corner
 foreach macro {fakeregfile_64x64 fakeram_256x128} {
   read_liberty $::env(ABSTRACT_MACRO_VIEWS)/$macro.lib
 }

@@ -2,29 +2,21 @@
 # the typical corner the LEF abstract too. Each corner runs in a session of its
 # own, since with several loaded every view gets the slow clock-to-output.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] .. common corner_views.tcl]
 set corner $::env(VIEW_CORNER)
 set role [dict get {SS slow TT typical FF fast} $corner]
 set out $::env(VIEW_OUT)
 
-foreach vt {L R SL} {
-  foreach part {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${part}_${vt}VT_${corner}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
+read_corner_cells $corner
 read_liberty $::env(VIEW_SLICE_VIEWS)/csyn_slice_$role.lib
 read_db $::env(VIEW_ODB)
 
-# ASAP7 has one set of extraction rules, so the corners' SPEF files agree.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/csyn_top_$role.spef
-read_spef $out/csyn_top_$role.spef
+extract_spef $out/csyn_top_$role.spef
 
+# The SPEF is read again because set_load in the SDC is timed wrongly until it is.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
+read_spef $out/csyn_top_$role.spef
 
 write_timing_model -library_name csyn_top_$role -cell_name csyn_top $out/csyn_top_$role.lib
 if {$role eq "typical"} {
