@@ -28,7 +28,7 @@ the west stack.
 Utilization is standard-cell area (taps, buffers and the clock tree included,
 fill and decap excluded) over the core less the macros, their keep-outs and
 the blocked pockets. The first outline (90.72 x 136.08 um) came from the trial
-placement: 51.4% placed, but 54.2% once routed, since the clock tree and the
+placement: 51.4% placed (run ``slice-place-s2`` b), but 54.2% once routed (run ``slice-route`` c), since the clock tree and the
 hold buffers at the SRAM inputs added about 220 um2. That would leave the
 revision near 58%. The frozen outline is therefore derived from the routed
 slice:
@@ -38,7 +38,7 @@ slice:
 
    * - quantity
      - value
-   * - routed standard-cell area, base (first outline)
+   * - routed standard-cell area, base (run ``slice-route`` d, first outline)
      - 4,361 um2
    * - the same with the revision's 8% more logic
      - 4,710 um2
@@ -50,8 +50,8 @@ slice:
      - 12,384 um2, so ``W`` = 92.66 um
    * - outline, on whole sites (0.054 um) and rows (0.27 um)
      - 92.664 x 139.05 um (12,885 um2)
-   * - utilization on the frozen outline at global route, base
-     - 51.1% (4,357 um2 over 8,528 um2)
+   * - utilization on the frozen outline, base (run ``slice-route`` e, routed)
+     - 51.1% (4,360 um2 over 8,528 um2)
    * - the same with 8% more logic
      - 55.2%
 
