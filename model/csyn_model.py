@@ -495,6 +495,8 @@ class Top:
         current = np.zeros(lanes, np.int64)
         following = np.zeros(lanes, np.int64)
         nav_bits = np.zeros((lanes, 512), np.int64)
+        nav_written = np.zeros((lanes, 4), bool)
+        self.unwritten_symbols = []
 
         u_i = np.zeros((SLICES, S * rounds), np.int64)
         u_q = np.zeros((SLICES, S * rounds), np.int64)
@@ -558,6 +560,8 @@ class Top:
             e_next = np.where(boundary, 0, e_next & 31)
             b_next = np.where(boundary, upcoming, b)
             current_next = np.where(boundary, next_bit, current)
+            for lane in np.nonzero(stepped & boundary & read & ~nav_written[every, upcoming >> 7])[0]:
+                self.unwritten_symbols.append((n, int(lane), int(upcoming[lane])))
             secondary_next = np.where(signal == 2, b_next & 1, np.where(signal == 3, NH[e_next], 0))
             chip_next = code_bit(g1_next, g2_next, signal) ^ current_next ^ secondary_next
 
@@ -595,6 +599,7 @@ class Top:
             for s, c, word_index, value in writes:
                 bits = np.array([(value >> j) & 1 for j in range(128)], dtype=np.int64)
                 nav_bits[s * CHANNELS + c, word_index * 128:(word_index + 1) * 128] = bits
+                nav_written[s * CHANNELS + c, word_index] = True
 
         self.traces = traces
         return u_i, u_q

@@ -217,6 +217,11 @@ class Segment(Top):
     def finish(self):
         end = self.cut if self.cut is not None else self.length
         self.run(end + LOOKAHEAD)
+        # the navigation store has no reset, so a symbol boundary must take its bit from a written word
+        if self.unwritten_symbols:
+            round_index, lane, symbol = self.unwritten_symbols[0]
+            raise ValueError(f"channel {lane % CHANNELS} takes symbol {symbol} in round {round_index} "
+                             "from a navigation word that this segment never wrote")
         z_i, z_q = self.slice_samples(0)
         count = sum(1 for m in range(len(z_i)) if FIRST_SAMPLE + 4 * m < end)
         samples = [(int(z_i[m]), int(z_q[m])) for m in range(count)]
@@ -802,7 +807,7 @@ def case_reset():
         items.append((CHANNEL, index, channel(rng.randrange(50, 250), 0)))
         items.append((DOPPLER, index, doppler(rng.randrange(-(1 << 30), 1 << 30))))
     fourth.burst(items)
-    fourth.nav_word(30, 0, rng.getrandbits(128))
+    fourth.nav_word(30, 1, rng.getrandbits(128))
     fourth.burst([(CODE, 30, code(3, 0x3C1, g1_before_epoch(3, 3), 0x155, 127, 19, 1, 0))])
     fourth.send(NAV, 2, nav(0xFEDCBA9876543210, 1, 0), after=fourth.bus + 80)
     fourth.send(NAV, 2, nav(0x55AA, 0, 1), after=fourth.bus + 40)
