@@ -216,7 +216,9 @@ does not read: a disabled channel, or a visit whose slot carries a navigation
 write, does not read. A symbol boundary in the visit makes ``nb`` the current
 data bit, and the write-back stores ``nb`` as the next data bit.
 Symbol ``s`` of channel ``c`` is bit ``s mod 128`` of navigation word
-``{c, s / 128}`` (8-bit address).
+``{c, s / 128}`` (8-bit address). The navigation store is neither cleared nor
+reset, so a word that was never written reads the SRAM's power-up content.
+The host must write a word before a symbol boundary of its channel reads it.
 
 Sample. With chip sign ``+1`` for a chip bit of 0 and ``-1`` for 1,
 ``I_k = sign x g x COS[i]`` and ``Q_k = sign x g x SIN[i]`` (20-bit signed). A
