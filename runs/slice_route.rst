@@ -364,3 +364,20 @@ route 36 and the ECO 29; the router ended without violations::
 
 It has 30,754 cells with taps (4,360 um2) over 8,528 um2 of usable core,
 51.1%, and 8.9% SLVT. Its picture is ``runs/slice_route/slice_routed_frozen.png``.
+
+Sign-off of run e first ended ``SIGNOFF OPEN`` on ``gatesim`` alone: the
+``test=reset`` case mismatched from sample 414 on both netlists. The case was
+at fault, not the slice. Its CODE record for channel 30 starts at symbol 127,
+so every visit reads symbol 128 from navigation word 1, but the case wrote
+word 0. The expected samples assume a store that starts at zero, which the
+RTL bench gives and gate-level simulation (ones and random words) does not.
+Forcing that one bit in the SRAM model to 0 made every view pass from every
+start, and forcing it to 1 made every view fail with the same 305
+mismatches. The case now writes word 1, both case generators refuse a
+segment whose symbol boundary reads an unwritten word (seen to fail on the
+old case), and the specification says that an unwritten word reads the
+SRAM's power-up content.
+
+With the new case and no pending row, the full run on the same database
+ends ``SIGNOFF PASS slice: 27 passed`` (``runs/slice_route/signoff_frozen.txt``),
+with setup +61.6 ps at SS, hold +5.8 ps at FF and 19.9 mW on the workload.
