@@ -11,7 +11,8 @@ CHECK_SLICE_CHAINS ?= build/slice/reports/scan_chains.txt
 CHECK_TOP_CHAINS ?= build/top/reports/scan_chains.txt
 
 # Flat timing reads sign-off's final netlists and extracted parasitics. In a
-# SPEF path, {corner} stands for slow or fast and {kit_corner} for SS or FF.
+# SPEF path, {corner} stands for slow, typical or fast and {kit_corner} for
+# SS, TT or FF.
 CHECK_SIGNOFF_SLICE ?= build/signoff_slice
 CHECK_SIGNOFF_TOP ?= build/signoff_top
 CHECK_FLAT_SLICE_NETLIST ?= $(CHECK_SIGNOFF_SLICE)/layout/final.v

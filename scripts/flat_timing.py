@@ -11,7 +11,7 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 SCRIPT = os.path.join(ROOT, "scripts", "flat_timing.tcl")
-KIT_CORNERS = {"slow": "SS", "fast": "FF"}
+KIT_CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 FAMILIES = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
 FLAVORS = ["LVT", "RVT", "SLVT"]
 SRAM_VIEWS = ["build/views/fakeregfile_64x64.lib", "build/views/fakeram_256x128.lib"]
@@ -89,9 +89,13 @@ def judge(mode, corner, code, text, log_path):
         warnings = [line for line in spef[1].splitlines() if line.strip()]
         if warnings:
             faults.append(f"read_spef gave {len(warnings)} warnings, the first: {warnings[0]}")
+    annotation = re.search(r"FLAT-ANNOTATION (\d+) (\d+) (\d+) (\d+)", text)
     unannotated = re.search(r"FLAT-UNANNOTATED (\d+)(.*)", text)
-    if not unannotated or int(unannotated[1]):
-        faults.append(f"nets without parasitics: {unannotated[1]}{unannotated[2]}" if unannotated else "no annotation report")
+    if not annotation or not unannotated:
+        faults.append("no annotation report")
+    elif int(unannotated[1]):
+        faults.append(f"nets without parasitics: {unannotated[1]} ({annotation[1]} drivers with none, {annotation[2]} "
+                      f"missing {annotation[3]} loads){unannotated[2]}")
     for line in text.splitlines():
         if "Warning 198" in line and not PHYSICAL.search(line):
             faults.append(f"black box: {line}")
@@ -104,18 +108,25 @@ def judge(mode, corner, code, text, log_path):
         faults.append("no slack figures")
     boundary = dict((check, float(value)) for check, value in re.findall(rf"FLAT-BOUNDARY {mode} {corner} (\w+) (\S+)", text))
     clocks = re.findall(rf"FLAT-CLOCK {mode} {corner} (\S+) (\S+) (\d+) (\S+) (\S+) (\S+)", text)
-    return slack, boundary, clocks, faults
+    counts = tuple(int(value) for value in annotation.groups()) if annotation else None
+    return slack, boundary, clocks, counts, faults
+
+
+def spef_nets(path):
+    """Nets in a SPEF, which are the nets with a wire in the layout."""
+    with open(path, "rb") as spef:
+        return sum(line.startswith(b"*D_NET ") for line in spef)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--slice-netlist", required=True)
-    parser.add_argument("--top-spef", required=True, help="{corner} and {kit_corner} become slow or fast and SS or FF")
-    parser.add_argument("--slice-spef", required=True, help="{corner} and {kit_corner} become slow or fast and SS or FF")
+    parser.add_argument("--top-spef", required=True, help="{corner} and {kit_corner} become slow, typical or fast and SS, TT or FF")
+    parser.add_argument("--slice-spef", required=True, help="{corner} and {kit_corner} become slow, typical or fast and SS, TT or FF")
     parser.add_argument("--sdc", default=os.path.join(ROOT, "constraints", "top.sdc"))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=sorted(KIT_CORNERS))
+    parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"], choices=sorted(KIT_CORNERS))
     parser.add_argument("--ideal-clocks", action="store_true", help="for databases without a clock tree")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "flat"))
@@ -138,24 +149,33 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
         results = list(pool.map(lambda run: session(arguments, *run, work), runs))
 
+    for corner in arguments.corners:
+        top_nets = spef_nets(spef_path(arguments.top_spef, corner))
+        slice_nets = spef_nets(spef_path(arguments.slice_spef, corner))
+        print(f"parasitics {corner}: {top_nets} top nets and {slice_nets} in each of 8 slices, "
+              f"{top_nets + 8 * slice_nets} in all")
+
     failed = 0
-    print(f"{'mode':<6}{'corner':<7}{'setup WNS':>10}{'TNS':>12}{'fail':>6}{'hold WNS':>10}{'TNS':>12}{'fail':>6}"
-          f"{'boundary setup':>16}{'hold':>8}   (ps)")
+    print(f"{'mode':<6}{'corner':<8}{'setup WNS':>10}{'TNS':>12}{'fail':>6}{'hold WNS':>10}{'TNS':>12}{'fail':>6}"
+          f"{'boundary setup':>16}{'hold':>8}{'no RC':>7}{'unloaded':>10}   (ps)")
     clock_rows = []
     for mode, corner, code, text, log_path in results:
-        slack, boundary, clocks, faults = judge(mode, corner, code, text, log_path)
+        slack, boundary, clocks, counts, faults = judge(mode, corner, code, text, log_path)
         setup = slack.get("setup", (float("nan"), float("nan"), -1))
         hold = slack.get("hold", (float("nan"), float("nan"), -1))
-        print(f"{mode:<6}{corner:<7}{setup[0]:>10.1f}{setup[1]:>12.1f}{setup[2]:>6}{hold[0]:>10.1f}{hold[1]:>12.1f}"
-              f"{hold[2]:>6}{boundary.get('setup', float('nan')):>16.1f}{boundary.get('hold', float('nan')):>8.1f}")
+        missing = counts[0] + counts[1] if counts else -1
+        unloaded = counts[3] if counts else -1
+        print(f"{mode:<6}{corner:<8}{setup[0]:>10.1f}{setup[1]:>12.1f}{setup[2]:>6}{hold[0]:>10.1f}{hold[1]:>12.1f}"
+              f"{hold[2]:>6}{boundary.get('setup', float('nan')):>16.1f}{boundary.get('hold', float('nan')):>8.1f}"
+              f"{missing:>7}{unloaded:>10}")
         for fault in faults:
             print(f"    FAIL {fault}")
         failed += bool(faults)
         clock_rows += [(mode, corner) + row for row in clocks]
     if clock_rows:
-        print(f"\n{'mode':<6}{'corner':<7}{'clock':<13}{'registers':<10}{'count':>7}{'min':>9}{'max':>9}{'spread':>9}   (ps)")
+        print(f"\n{'mode':<6}{'corner':<8}{'clock':<13}{'registers':<10}{'count':>7}{'min':>9}{'max':>9}{'spread':>9}   (ps)")
         for mode, corner, clock, group, count, low, high, skew in clock_rows:
-            print(f"{mode:<6}{corner:<7}{clock:<13}{group:<10}{count:>7}{float(low):>9.1f}{float(high):>9.1f}{float(skew):>9.1f}")
+            print(f"{mode:<6}{corner:<8}{clock:<13}{group:<10}{count:>7}{float(low):>9.1f}{float(high):>9.1f}{float(skew):>9.1f}")
     elif not arguments.ideal_clocks:
         print("FAIL flat: no clock arrivals reported")
         failed += 1

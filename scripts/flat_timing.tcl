@@ -16,12 +16,6 @@ proc need_file {path} {
   return $path
 }
 
-proc read_parasitics {spef args} {
-  sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-  read_spef {*}$args $spef
-  sta::set_path_divider /
-}
-
 set mode [require FLAT_MODE]
 set corner [require FLAT_CORNER]
 set top_netlist [need_file [require FLAT_TOP_NETLIST]]
@@ -47,42 +41,74 @@ for {set s 0} {$s < 8} {incr s} {
 }
 
 # parasitics, the slice's for each copy
+# Every SPEF is read with the netlist's divider "/" in force, since the reader
+# maps a SPEF's own divider itself. The top's flattened names hold a literal
+# slash (g_wire[0].u_credit_pipe/_0_), which the reader matches only by
+# escaping the divider, so with sign-off's "|" in force those nets are lost.
+# The top goes first, because a slice's port nets join the parasitics of the
+# top net outside them, and reading the top afterwards would replace those.
 puts "FLAT-SPEF-BEGIN"
-read_parasitics $top_spef
+read_spef $top_spef
 for {set s 0} {$s < 8} {incr s} {
-  read_parasitics $slice_spef -path u_slice$s
+  read_spef -path u_slice$s $slice_spef
 }
 puts "FLAT-SPEF-END"
 
-# A driver whose net has no load is left out of the SPEF, which is no fault.
+# annotation
+# A driver whose net has no load is left out of the SPEF, which is no fault. A
+# driver with parasitics that miss one of its loads is, as is one with none.
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set missing {}
+set section ""
+set unannotated {}
+set partial {}
+set unloaded 0
+set loads_missing 0
 foreach line [split $annotation "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Found *" $name]} continue
-  if {[get_pins -quiet $name] ne ""} {
-    set net [get_nets -quiet -of_objects [get_pins $name]]
-  } elseif {[get_ports -quiet $name] ne ""} {
-    set net [get_nets -quiet $name]
-  } else {
-    lappend missing $name
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section unannotated
+    continue
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+    continue
+  } elseif {[string trim $line] eq ""} {
     continue
   }
-  set loads {}
+  set name [string trim $line]
+  if {$section eq "partial"} {
+    if {[string match "  *" $line]} {
+      incr loads_missing
+    } else {
+      lappend partial $name
+    }
+    continue
+  }
+  if {[get_pins -quiet $name] ne ""} {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  } elseif {[get_nets -quiet $name] ne ""} {
+    set net [get_nets $name]
+  } else {
+    lappend unannotated $name
+    continue
+  }
+  # The driver and its loads, across the slice boundary and without hierarchical pins
+  set ends 0
   if {$net ni {"" NULL}} {
-    foreach pin [get_pins -quiet -of_objects $net] {
-      if {[get_full_name $pin] ne $name} {
-        lappend loads $pin
+    set connected [$net connected_pin_iterator]
+    while {[$connected has_next]} {
+      if {![[$connected next] is_hierarchical]} {
+        incr ends
       }
     }
-    if {[get_ports -quiet -of_objects $net -filter "direction == output"] ne ""} {
-      lappend loads port
-    }
+    $connected finish
   }
-  if {[llength $loads]} {
-    lappend missing $name
+  if {$ends > 1} {
+    lappend unannotated $name
+  } else {
+    incr unloaded
   }
 }
+set missing [concat $unannotated $partial]
+puts "FLAT-ANNOTATION [llength $unannotated] [llength $partial] $loads_missing $unloaded"
 puts "FLAT-UNANNOTATED [llength $missing] [lrange $missing 0 4]"
 
 # constraints of the mode
