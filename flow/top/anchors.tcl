@@ -170,6 +170,9 @@ proc anchor_free {spans x0 x1} {
 }
 
 # Each flop takes the free site nearest its target, row by row within reach.
+# Abutting anchors left no room for the hold buffers and resized flops of the
+# global route's repair (DPL-0036), so each keeps four free sites at each side.
+set anchor_pad [expr {4 * $site_width}]
 set placed 0
 dict for {flop target} $targets {
   lassign $target target_x target_y
@@ -211,7 +214,7 @@ dict for {flop target} $targets {
   $flop setOrient [$row getOrient]
   $flop setLocation $x0 [[$row getBBox] yMin]
   $flop setPlacementStatus FIRM
-  dict lappend occupied $row [list $x0 $x1]
+  dict lappend occupied $row [list [expr {$x0 - $anchor_pad}] [expr {$x1 + $anchor_pad}]]
   incr placed
 }
 utl::info FLW 920 "anchors: $placed wire-stage and port flops placed"

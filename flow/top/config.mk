@@ -68,6 +68,8 @@ export MACRO_PLACE_HALO = $(TOP_SLICE_HALO) $(TOP_SLICE_HALO)
 export MACRO_ROWS_HALO_X = $(TOP_SLICE_HALO)
 export MACRO_ROWS_HALO_Y = $(TOP_SLICE_HALO)
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/halos_full.tcl
+export TOP_FLOW
 
 # routing layers; M8 and M9 carry the supply mesh alone
 export MIN_ROUTING_LAYER = M2
@@ -101,10 +103,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# Global route without its repair: after 584 hold buffers there, detailed
-# placement found no room for two gain-bus registers (DPL-0036). The tree
-# step's repair stands, and a scripted ECO on the routed database mends the rest.
-export SKIP_INCREMENTAL_REPAIR = 1
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
 # GDS: the slices' layout from their hand-off views; its SRAM cells are empty
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/csyn_slice.gds

@@ -2,6 +2,44 @@
 # before the timing repair that the stock step skips.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# Leaf buffers by their registers
+#
+# The tree step's legalization left some leaf buffers 70 um from the registers
+# that they drive, with 101 ps of clock slew at TT (run top-route a). A buffer
+# whose loads are all register clock pins, and that stands more than 20 um from
+# their centre, moves there. The detailed placement at the end legalizes it.
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  set leaf 1
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} continue
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+      break
+    }
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$leaf || [llength $xs] == 0} continue
+  set center_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set center_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set box [$inst getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $center_x) + abs(([$box yMin] + [$box yMax]) / 2 - $center_y)}]
+  if {$distance > 20 * $micron} {
+    $inst setLocation [expr {$center_x - [$box getDX] / 2}] [expr {$center_y - [$box getDY] / 2}]
+    incr moved
+  }
+}
+utl::info FLW 944 "leaf buffers: $moved moved to their registers"
 estimate_parasitics -placement
 
 # Balance of clk's branches

@@ -2,6 +2,13 @@
 # M5 straps, and M5 to M7 straps over the top's own rows. Core straps below M8
 # stop at the slices and their halos, so M6 and M7 stay free for signals there.
 
+# pdngen keeps its M5 straps a spacing clear of a slice's halo, so the rail
+# on the halo's edge got no via and dropped 9% (run top-route a). The grid is
+# built with the halos 0.2 um short at the bottom and top, and POST_PDN_TCL
+# gives them their full 2 um again.
+set ::halo_trim 0.2
+source $::env(TOP_FLOW)/halos.tcl
+
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
@@ -40,5 +47,7 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices: via stacks from the mesh down to the slice's own M5 straps
+# A full stack under a 1.6 um M8 strap leaves a 1.5 um upright bar on M6,
+# against the deck's 640 nm (M6.W.2), so each stack has seven rows of cuts.
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells csyn_slice -halo 0
-add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid slice -layers {M5 M8} -cut_pitch 0.078 -max_rows 7
