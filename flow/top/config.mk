@@ -106,6 +106,7 @@ export HOLD_SLACK_MARGIN = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
 
 # GDS: the slices' layout from their hand-off views; its SRAM cells are empty
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/csyn_slice.gds
