@@ -90,6 +90,25 @@ the west edge, and the AXI4-Lite and scan pins on the north edge. ``clk`` and
 array, which is not the die's middle because the bands differ. Signals use up
 to M7, and M8 and M9 carry the supply mesh.
 
+Supply
+------
+
+The top's grid has the cells' rails on M1 and M2, straps on M5 (0.12 um at a
+2.16 um pitch), M6 (0.288 um at 4.32 um) and M7 (0.544 um at 8.64 um) over
+its own rows, and a mesh on M8 and M9 of 1.6 um straps at a 10 um pitch per
+rail. VDD straps lie on multiples of 10 um from the die origin and VSS straps
+5 um off them, so two straps of each rail run under every 16 um pad of the
+bumps' 50 um grid. The slices are joined from the M8 straps to their own M5
+straps by via stacks. A stack under the full 1.6 um strap would leave a
+1.5 um upright bar on M6, against the 640 nm that the deck allows, so each
+stack has seven rows of cuts.
+
+pdngen keeps the core straps a spacing clear of each slice's halo. The rail
+on the halo's edge, the first rail of the center channel, then had no via and
+dropped 9% (run ``top-route`` a). The grid is therefore built with the halos
+0.2 um short at their bottom and top, and the full 2 um halos are restored
+after it, before placement.
+
 Clocks
 ------
 
