@@ -66,3 +66,65 @@ route, and sign-off again. Sign-off's verdict per check is in
 ``signoff/pending``. Pictures: ``runs/top_route/top_routed.png`` (routing)
 and ``runs/top_route/top_ir_flow.png`` (the flow's own static drop, with its
 sources spread over the top straps, not sign-off's bumps).
+
+Run b: slice views from the start, grid and placement fixes
+-----------------------------------------------------------
+
+Run ``top-route`` b builds the top from synthesis on the routed slice's
+hand-off views (run ``slice-route`` e), so the slices' LEF and the clock
+latency that the tree is balanced to are the final ones. It carries the
+fixes that run a's sign-off asked for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss in run a
+     - cause found
+     - change
+   * - 9.06% static drop on VDD at (376.2, 146.1)
+     - the first rail of the center channel (y = 146.07 um) lay within
+       pdngen's spacing of a slice's halo, so the M5 straps stopped at the
+       next rail and that rail was fed only from its ends
+     - the grid is built with the halos 0.2 um short at their bottom and
+       top, then restored (``flow/top/halos.tcl``); the VDD straps now reach
+       146.047 um
+   * - 540 M6.W.2 and 71 V7.M7.EN.1
+     - not the middle channel alone: every via stack from the M8 mesh to a
+       slice's M5 straps left a 54 nm x 1.536 um upright bar on M6
+     - seven rows of cuts a stack, a 0.5 um bar (pdngen on the floorplan:
+       11,016 bars over 640 nm before, none after)
+   * - DPL-0036 after the global route's hold buffers
+     - the wire-stage anchors were packed abutting
+     - four free sites at each side of an anchor
+   * - clock slew 101 ps at TT
+     - leaf buffers legalized up to 75 um from the registers that they drive
+     - 28 leaf buffers moved to their registers before the balance
+   * - slew 483 ps and setup -158 ps at SS
+     - global route ran without its repair
+     - the repair is back, and a second one at the end of the stage
+
+The tree stage balanced 60 branches to 626 ps with 486 buffers, brought
+``s_axil_aclk`` to 604 ps against 637 with 24 (the cap), and added 7,410 hold
+buffers. The global route's repair then overflowed the center channel by one
+or two tracks at the platform's layer adjustment of 0.25 (GRT-0116), so M4
+to M7 were set to 0.10. The stock repair mended 15 slew violations before
+its hold buffers, and a fresh estimate of the saved database found 113 nets
+over the limit, one of them a gain register driving 60 fF at 780 ps. The
+second repair (``flow/top/global_route_repair.tcl``, applied in this run to
+the saved global-route database by the same script) took setup at SS from
+-303.6 ps to -84.2 ps on global-route parasitics (31 endpoints, most of them
+from the gain registers to the gain bus's clock-gate enables), with no
+overflow.
+
+Detailed routing did not converge, and the run was stopped in its fifth
+pass::
+
+   [INFO DRT-0199]   Number of violations = 37699.
+   [INFO DRT-0199]   Number of violations = 22858.
+   [INFO DRT-0199]   Number of violations = 21738.
+   [INFO DRT-0199]   Number of violations = 18678.
+       Completing 80% with 18247 violations.
+
+Run a, at 0.25 on every layer and without the repair, had 15,271 after the
+first pass and none after the seventh. At 0.10 the global route packed the
+center channel beyond what the detailed router could resolve.

@@ -104,9 +104,12 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 
-# global route
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route_repair.tcl
+# Global route without its repair. At the platform's layer adjustment its
+# buffers overflowed the center channel (GRT-0116); at 0.10 above M3 the
+# detailed route did not converge (18,000 violations after five passes), and
+# a second repair stopped the global router (GRT-0228). Runs top-route a to c.
+# The scripted ECO on the routed database does the repair.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # GDS: the slices' layout from their hand-off views; its SRAM cells are empty
 TOP_SLICE_GDS ?= $(TOP_SLICE_VIEWS)/csyn_slice.gds
