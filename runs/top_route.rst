@@ -128,3 +128,30 @@ pass::
 Run a, at 0.25 on every layer and without the repair, had 15,271 after the
 first pass and none after the seventh. At 0.10 the global route packed the
 center channel beyond what the detailed router could resolve.
+
+Run c: the repair-free global route again
+-----------------------------------------
+
+Run ``top-route`` c starts from run b's tree stage (the same synthesis,
+floorplan, placement and tree) and routes it as run a was routed: the global
+route at the platform's adjustment of 0.25 and without its repair, which gave
+no overflow (435,049 um). At 0.20 with the repair, the second repair had
+stopped the global router (GRT-0228, an edge usage of 65,535). The detailed
+route converged in 77 minutes on 8 threads::
+
+   [INFO DRT-0199]   Number of violations = 16150.
+   [INFO DRT-0199]   Number of violations = 2690.
+   [INFO DRT-0199]   Number of violations = 1931.
+   ...
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Slew, setup and hold after the tree stage's repair are left to the ECO on the
+routed database (``make top-eco``), which was not run on run c in this
+session.
+
+Run c has 53,814 cells with 11,657 taps and end caps, 6,252 um2, 26.9% of the
+free core and 4.8% SLVT (``make check-targets-top``). Its routing picture is
+``runs/top_route/top_routed_c.png`` and the flow's own static drop, with
+sources over every top strap rather than sign-off's bumps,
+``runs/top_route/top_ir_flow_c.png``.

@@ -18,7 +18,8 @@ across the carrier corridor, and the signal pins on the south edge.
 
 ## Targets and results
 
-Figures are from the flow of commit 7618402 and the runs named; the run table is in
+Figures are from the runs named: the slice from the flow of commit 7618402,
+the top from the flow of commit 7fe5a3c. The run table is in
 `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
 frozen at commit f644ea2.
 
@@ -27,16 +28,16 @@ frozen at commit f644ea2.
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | `slice-route` e, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | `slice-route` e, sign-off `slack` |
-| main clock, top | 1.0 GHz | -158 ps setup at SS, 62 endpoints, before its ECO | `top-route` a, sign-off `slack` |
-| hold, top | met at the fast corner | -71 ps at FF, 466 endpoints | `top-route` a, sign-off `slack` |
+| main clock, top | 1.0 GHz | -128 ps setup at SS, 359 endpoints, before its ECO | `top-route` c, sign-off `slack` |
+| hold, top | met at the fast corner | -86 ps at FF, 634 endpoints, before its ECO | `top-route` c, sign-off `slack` |
 | samples per visit | 2 to 4 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | sign-off `size`, `slice-route` e |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um; 51.1% base, 55.2% estimated with 8% more logic | `slice-route` e, `doc/floorplan.rst` |
 | top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels | `flow/top/config.mk` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | bench, `make check-latency` |
-| SLVT share | at most 25% | slice 8.9%, top 5.0% | `make check-targets-slice`, `check-targets-top` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD, 0.22% VSS; top 9.06% VDD | sign-off `ir` |
-| clock slew | 60 ps at TT | slice 40.9 ps, top 101 ps | sign-off `clocks` |
+| SLVT share | at most 25% | slice 8.9%, top 4.8% (run `top-route` c) | `make check-targets-slice`, `check-targets-top` |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD, 0.22% VSS; top 3.09% VDD at a slice | sign-off `ir`, `top-route` c |
+| clock slew | 60 ps at TT | slice 40.9 ps, top 162 ps (30 pins) | sign-off `clocks`, `top-route` c |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | sign-off `coverage` |
 | scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains and 72 of 72 through the top shift clean | `make scan-shift-slice`, `scan-shift-top` |
 
@@ -45,25 +46,29 @@ frozen at commit f644ea2.
 Closed: the specification, the review table and the RTL of both levels, which
 is frozen; the bit-exact model; both benches with coverage and the mutant bars
 in CI; the four-state run; the slice from RTL to GDS and hand-off views on its
-frozen outline, where sign-off passes every check except `gatesim`.
+frozen outline, signed off (`SIGNOFF PASS slice: 27 passed`, run
+`slice-route` e, `runs/slice_route.rst`). Its earlier `gatesim` miss was a
+fault of the reset test case, which read a navigation word that it never
+wrote; the case is corrected and both case generators now refuse such a case.
 
 Open:
-- Slice `gatesim`: the `test=reset` run mismatches on the synthesized and the
-  final netlists from every start, while the RTL passes and sign-off proves
-  both netlists equal to it (`signoff/pending`). The cause is not found.
-- The top (run `top-route` a) is routed to GDS with no router violations and
-  its chains shift clean. Sign-off ends OPEN: 22 checks pass (bench,
-  coverage, mutants, gatesim, equiv, rtl, crossings, lvs and routing among
-  them), and it misses setup (-158 ps), hold at FF (-71 ps), slew, clock slew
-  and port skew, static drop (9.06% on VDD against 2.5%), and DRC (M6.W.2 and
-  V7.M7.EN.1 shapes in the middle vertical channel). Its global route ran
-  without repair, which left the slew misses, and a scripted ECO on the
-  routed top is the next step. Each miss is a row in `signoff/pending` with
-  its figure, and `runs/top_route.rst` has the record.
-- Flat timing across the hierarchy (`make flat-timing`, on both routed
-  databases) fails: the top's own setup and hold misses, hold -62.3 ps at FF
-  through the slice pins, and 4,284 nets inside the top's wire-stage modules
-  without parasitics, a name mapping not solved yet (`runs/own_checks.rst`).
+- The top. Run `top-route` c is built on the slice's hand-off views from the
+  start and routed to GDS with no router violations (`runs/top_route.rst`).
+  It carries the fixes for run a's supply drop in the center channel, the
+  M6.W.2 bars of the slice via stacks and the far leaf clock buffers. Its
+  global route ran without repair, since with the repair the center channel
+  overflowed or the detailed route did not converge (runs b and c), so
+  slew, setup and hold after the tree stage are left to the scripted ECO on
+  the routed database (`make top-eco`, `flow/top/eco.tcl`), which was not
+  run on run c. Sign-off's verdict and each miss are in `runs/top_route.rst`
+  and `signoff/pending`.
+- Flat timing across the hierarchy (`make flat-timing`) now annotates every
+  net of both netlists and fails on any that it cannot. On run a it fails on
+  the top's own setup and hold misses; it was not run on run c
+  (`runs/own_checks.rst`).
+- The build folders are reused between sessions, so the slice's stages
+  depend on stamps of their sources' content; the top's stages still depend
+  on dates, and a top stage is rerun by hand with `make -o` on its input.
 - The high-dynamics revision.
 
 ## Tools
