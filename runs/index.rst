@@ -175,6 +175,28 @@ hold at the fast corner, and their DRC is the router's count.
      - -71 (FF, 466 endpoints)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` b
+     - f644ea2, frozen die, slice views from the start
+     - global route, detailed route stopped
+     - 451.656 x 300.1
+     - 
+     - 
+     - -84 (global route, SS)
+     - 
+     - -22 (global route, SS)
+     - 0
+     - 18,678 after the fourth pass
+   * - :doc:`top-route <top_route>` c
+     - f644ea2, run b's tree stage
+     - GDS, sign-off
+     - 451.656 x 300.1
+     - 53,814 own (with taps)
+     - 6,252
+     - -128 (sign-off, SS)
+     - (359 endpoints)
+     - -86 (FF, 634 endpoints)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.
