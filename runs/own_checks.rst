@@ -329,8 +329,26 @@ a slice pin::
 
 It also found 4,284 top nets without parasitics, all inside the wire-stage
 pipelines (``g_wire[*].u_*_pipe``), which the top's netlist keeps as modules
-of their own. So the flat figures for those nets rest on no wire load. That
-name mapping between the top's SPEF and its hierarchy is open.
+of their own. So the flat figures for those nets rested on no wire load.
+
+The cause was the script, not the names. It switched OpenSTA's hierarchy
+divider to the SPEF's ``|`` for each read, and the flattened pipeline names
+hold a real slash that OpenSTA finds only while its divider is ``/``. Every
+SPEF is now read with the default divider. The annotation test now follows a
+net across the slice boundary before it excuses an unloaded driver, and it
+fails on a driver whose parasitics miss a load as well as on one with none.
+Typical joins slow and fast. The bad case writes a net name that a mapped
+SPEF can hold, and the check then fails on 8 nets without parasitics. On the
+same run a files (an hour after the table above, 510 s at 4 jobs), all
+274,110 nets with a wire are annotated, with no ``read_spef`` warning::
+
+   func  slow     setup -158.2 (63)   hold -43.3 (20)    slice pins: setup +97.4, hold +41.6
+   func  typical  setup  +86.0        hold -29.7 (94)    slice pins: setup +192.9, hold -3.6
+   func  fast     setup +142.7        hold -70.9 (515)   slice pins: setup +227.0, hold -32.2
+
+The worst slice-pin hold runs from ``u_slice1/stat_flags[1]`` to the first
+flags wire stage, whose clock arrives about 130 ps after the slice's. Flat
+timing has not run on run ``top-route`` c.
 
 Not run yet
 -----------
