@@ -339,7 +339,7 @@ net across the slice boundary before it excuses an unloaded driver, and it
 fails on a driver whose parasitics miss a load as well as on one with none.
 Typical joins slow and fast. The bad case writes a net name that a mapped
 SPEF can hold, and the check then fails on 8 nets without parasitics. On the
-same run a files (an hour after the table above, 510 s at 4 jobs), all
+same run a files (510 s at 4 jobs), all
 274,110 nets with a wire are annotated, with no ``read_spef`` warning::
 
    func  slow     setup -158.2 (63)   hold -43.3 (20)    slice pins: setup +97.4, hold +41.6
