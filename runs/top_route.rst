@@ -155,3 +155,44 @@ free core and 4.8% SLVT (``make check-targets-top``). Its routing picture is
 ``runs/top_route/top_routed_c.png`` and the flow's own static drop, with
 sources over every top strap rather than sign-off's bumps,
 ``runs/top_route/top_ir_flow_c.png``.
+
+Sign-off of run c (``runs/top_route/signoff_c.txt``)::
+
+   SIGNOFF FAIL top (not signed off): 22 passed; failed: macros, drc, levels;
+   open: ir, slack, clocks, electrical
+
+``macros``, ``drc`` and ``levels`` failed only because their pending rows
+from run a no longer had anything to hold: the slice's LEF now matches the
+one that the layout was made with, the deck found no judged marker on its
+286 windows (the M6.W.2 and V7.M7.EN.1 shapes are gone), and the slice's own
+run passes. Those rows are removed. The open checks, each a row in
+``signoff/pending``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run c
+     - run a
+   * - slack
+     - setup -128 ps at SS (359 endpoints, the reset drain into the first
+       halfband), hold -86 ps at FF (634, the gain registers into the gain
+       bus's scan inputs)
+     - setup -158 ps (62), hold -71 ps (466)
+   * - electrical
+     - 166 pins over the 320 ps slew limit at SS, worst 662 ps
+     - 94, worst 483 ps
+   * - clocks
+     - clock slew 162 ps at TT (30 pins, worst ``u_registers.mapped``), port
+       skew 104 ps at SS
+     - 101 ps (128 pins), 59 ps
+   * - ir
+     - 3.09% on VDD at ``u_slice7``
+     - 9.06% at the channel rail, 2.64% at the slices
+
+The channel rail's drop is mended, but the drop at the slices rose from
+2.64% to 3.09% with the shorter via stacks. Timing, slew and clock slew are
+worse than run a's: run c's tree stage balanced to the final views' later
+insertion (626 ps against 516), with 7,410 hold buffers, and no global-route
+repair followed. The ECO on the routed database is the next step, then the
+slice stacks' drop (wider M8 and M9 straps, or more stacks).

@@ -58,10 +58,14 @@ Open:
   M6.W.2 bars of the slice via stacks and the far leaf clock buffers. Its
   global route ran without repair, since with the repair the center channel
   overflowed or the detailed route did not converge (runs b and c), so
-  slew, setup and hold after the tree stage are left to the scripted ECO on
-  the routed database (`make top-eco`, `flow/top/eco.tcl`), which was not
-  run on run c. Sign-off's verdict and each miss are in `runs/top_route.rst`
-  and `signoff/pending`.
+  slew, setup and hold after the tree stage are left to a scripted ECO on
+  the routed database, which is written but not yet run on run c. Sign-off
+  of run c ends FAIL on three pending rows of run a that no longer fail
+  (macros, drc, levels; removed since) and open on slack (setup -128 ps at
+  SS, hold -86 ps at FF), electrical (166 slew pins), clocks (clock slew
+  162 ps, port skew 104 ps) and static drop (3.09% on VDD at a slice, with
+  the shorter via stacks). Each miss is a row in `signoff/pending`, and
+  `runs/top_route.rst` has the record.
 - Flat timing across the hierarchy (`make flat-timing`) now annotates every
   net of both netlists and fails on any that it cannot. On run a it fails on
   the top's own setup and hold misses; it was not run on run c
