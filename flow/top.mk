@@ -33,7 +33,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	OR_SEED=7 \
 	OR_ARGS=
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-handoff top-picture top-timing top-trial top-early top-early-synth top-clean
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco top-handoff top-picture top-timing top-trial top-early top-early-synth top-clean
 
 # Abstract of the placed slice, one session a corner. The placed slice is
 # not a prerequisite, so that building the top never reruns the slice flow:
@@ -103,6 +103,27 @@ $(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tc
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/csyn_top.gds
 	cp $(TOP_ROOT)/constraints/top.sdc $(TOP_HANDOFF)/csyn_top.sdc
 top-handoff: $(TOP_HANDOFF_FILES)
+
+# Timing ECO on the routed top, then the final report and GDS again. Its
+# results are the top's final ones. The routed top is no prerequisite by
+# time stamp: flow/top/*.tcl, eco.tcl included, is one of the floorplan's, so
+# a newer script would rebuild the top from its floorplan. Run make top-final first.
+TOP_ECO = $(TOP_BUILD)/eco
+TOP_FINAL = $(TOP_ECO)/results
+TOP_ECO_DIRS = LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
+TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
+$(TOP_FINAL)/6_1_fill.odb: $(TOP_ROOT)/flow/top/eco.tcl $(wildcard $(TOP_RESULTS)/6_final.odb)
+	test -f $(TOP_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RESULTS): run make top-final"; exit 1; }
+	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
+	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \
+		TOP_ECO_RESULTS=$(TOP_FINAL) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) > /dev/null
+	test -s $@
+
+$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_1_fill.odb $(TOP_ROOT)/flow/top/final_report.tcl
+	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
+	$(TOP_ORFS) RESULTS_DIR=$(TOP_FINAL) $(TOP_ECO_DIRS) do-6_report do-gds
+top-eco: $(TOP_FINAL)/6_final.gds
 
 # layout picture and timing of the placed top
 $(TOP_REPORTS)/top_placed.png: $(TOP_RESULTS)/3_place.odb $(TOP_ROOT)/flow/top/picture.py

@@ -1,0 +1,446 @@
+# Timing ECO on the routed top: slew and capacitance, setup, then hold at
+# every corner, on parasitics extracted from the routed database. Only new
+# and resized cells move, and only the nets whose pins changed are routed
+# again. With nothing to mend, the database passes through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set out $::env(TOP_ECO_RESULTS)
+set margin $::env(HOLD_SLACK_MARGIN)
+
+set ::step_start [clock seconds]
+proc step_done {step} {
+  utl::info FLW 983 "ECO $step: [expr {[clock seconds] - $::step_start}] s"
+  set ::step_start [clock seconds]
+}
+
+# Parasitics
+#
+# The extraction rewrites every wire of the database it runs on, and the
+# detailed router then read the untouched wires as broken (264,000
+# violations in its first pass, against 191 without the extraction). So each
+# routed database is extracted in an openroad session of its own, and only
+# the SPEF comes back, read once for each corner.
+proc read_extracted {odb spef} {
+  set script [file rootname $spef].tcl
+  set file [open $script w]
+  puts $file [list read_db $odb]
+  puts $file "define_process_corner -ext_model_index 0 X"
+  puts $file [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+  puts $file [list write_spef $spef]
+  close $file
+  exec $::env(OPENROAD_EXE) -no_init -threads $::env(NUM_CORES) -exit $script >@ stdout 2>@ stderr
+  foreach corner [sta::scenes] {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef $script
+}
+
+# Per corner: setup and hold slack with their failing endpoints, and the
+# slew, capacitance and fanout violations. Returns the number of setup
+# failures and violations over all corners.
+proc report_figures {stage} {
+  set total 0
+  foreach corner [sta::scenes] {
+    set setup 0
+    foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_property $path slack] < 0} {
+        incr setup
+      }
+    }
+    set hold 0
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      if {[get_property $path slack] < 0} {
+        incr hold
+      }
+    }
+    sta::redirect_string_begin
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators
+    set checks [sta::redirect_string_end]
+    set counts {slew 0 capacitance 0 fanout 0}
+    set kind ""
+    foreach line [split $checks \n] {
+      if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
+      if {$kind ne "" && [string match *VIOLATED* $line]} {
+        dict incr counts $kind
+      }
+    }
+    utl::info FLW 980 [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, %d endpoints failing;\
+      hold WNS %.1f ps, %d failing; max slew %d, max capacitance %d, max fanout %d" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] $setup \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] $hold \
+      [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+    incr total [expr {$setup + [tcl::mathop::+ {*}[dict values $counts]]}]
+  }
+  return $total
+}
+
+# Endpoints under the hold margin at any corner, each with its worst slack
+proc short_endpoints {margin} {
+  set ends {}
+  foreach corner [sta::scenes] {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      set pin [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+        dict set ends $pin $slack
+      }
+    }
+  }
+  return $ends
+}
+
+# Master, place and connections of every instance, to find what the repair
+# and the legalization changed
+proc instance_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $state
+}
+
+read_extracted $::env(RESULTS_DIR)/6_final.odb $::env(OBJECTS_DIR)/eco_before.spef
+
+# The extracted parasitics stay on every net that the repair leaves alone.
+# A net that it changes or adds is estimated from placement instead: with no
+# source of estimates set, such a net kept the extracted wire of its old
+# loads, or had no wire at all (EST-0027).
+est::set_parasitics_src placement
+step_done "extraction"
+set violations [report_figures before]
+set short [dict size [short_endpoints $margin]]
+utl::info FLW 981 "ECO: $violations setup failures and slew, capacitance or fanout violations, $short endpoints under $margin ps of hold slack"
+step_done "timing before"
+
+if {$violations + $short == 0} {
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $out/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+  utl::info FLW 982 "ECO: nothing to mend, the routed database passes through unchanged"
+  return
+}
+
+# Clock network as built
+#
+# Every clock net, and every cell whose inputs and outputs are all on clock
+# nets (the drawn trunk, the tree and the balance buffers), is set dont_touch
+# for the repair, so that none is resized or buffered. A clock gate stays
+# free because its enable and scan enable are data, which the repair may
+# buffer (a dont_touch gate stops repair_design with RSZ-3006), and
+# DONT_USE_CELLS keeps it from being resized. Registers may be resized.
+set clock_nets [sta::find_all_clk_nets]
+set clock_names {}
+foreach net $clock_nets {
+  dict set clock_names [$net getName] 1
+}
+set clock_cells {}
+foreach net $clock_nets {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set clock_only 1
+    foreach pin [$inst getITerms] {
+      if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} continue
+      if {![dict exists $clock_names [[$pin getNet] getName]]} {
+        set clock_only 0
+      }
+    }
+    if {$clock_only} {
+      lappend clock_cells $inst
+    }
+  }
+}
+set clock_cells [lsort -unique $clock_cells]
+set held {}
+foreach object [concat $clock_nets $clock_cells] {
+  if {![$object isDoNotTouch]} {
+    $object setDoNotTouch 1
+    lappend held $object
+  }
+}
+proc clock_signature {} {
+  set signature {}
+  foreach net [sta::find_all_clk_nets] {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers "[[$iterm getInst] getName] [[[$iterm getInst] getMaster] getName]"
+      }
+    }
+    lappend signature "[$net getName] [lsort $drivers]"
+  }
+  return [lsort $signature]
+}
+set clock_before [clock_signature]
+utl::info FLW 984 "ECO: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
+
+remove_fillers
+set before [instance_state]
+global_route -start_incremental
+
+# Slew, capacitance and fanout
+repair_design_helper
+step_done "repair_design"
+
+# Setup
+repair_timing_helper -setup
+step_done "setup repair"
+
+# Hold at every corner
+repair_timing_helper -hold
+step_done "hold repair"
+
+# Endpoints that the hold repair leaves short (RSZ-0064) get a delay cell in
+# front, in up to three rounds. A cell goes in only where setup keeps 100 ps,
+# about twice what the cell adds at the slow corner.
+set delay_cell [lindex [get_lib_cells */$::env(TOP_ECO_DELAY_CELL)] 0]
+set delays 0
+set ends [short_endpoints $margin]
+for {set round 0} {$round < 3 && [dict size $ends]} {incr round} {
+  set inserted 0
+  dict for {pin slack} $ends {
+    set load [get_pins $pin]
+    set setup [get_property $load slack_max]
+    if {$setup < 100} {
+      utl::warn FLW 985 [format "ECO: %s keeps %.1f ps of hold slack, with only %.1f ps of setup" $pin $slack $setup]
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins $load \
+      -buffer_name eco_hold_$delays -net_name eco_hold_net_$delays
+    incr delays
+    incr inserted
+  }
+  if {$inserted == 0} break
+  set ends [short_endpoints $margin]
+}
+utl::info FLW 986 "ECO: $delays delay cells, [dict size $ends] endpoints still under $margin ps of hold slack"
+step_done "delay cells"
+
+# Clock network unchanged, then released
+if {[clock_signature] ne $clock_before} {
+  utl::error FLW 987 "ECO: the repair changed the clock network"
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
+
+# Legalization of the new and resized cells alone
+#
+# Every other placed cell is LOCKED around detailed_placement and PLACED
+# again after it. Where a new cell finds no room (DPL-0036), the placed
+# cells within 4 um of it are released too, then within 8 and 16 um. Clock
+# cells stay where they are.
+set locked {}
+set free 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    incr free
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set clock_set {}
+foreach inst $clock_cells {
+  dict set clock_set $inst 1
+}
+set micron [$block getDbUnitsPerMicron]
+for {set attempt 0} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement} message]
+  set text [utl::teeStringEnd]
+  if {!$failed} break
+  set stuck [regexp -all -inline {DPL-0035\]\s+(\S+)} $text]
+  if {$attempt == 3 || ![llength $stuck]} {
+    error $message
+  }
+  set radius [expr {4 * $micron << $attempt}]
+  set released 0
+  foreach {match name} $stuck {
+    set box [[$block findInst $name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach inst $locked {
+      if {[$inst getPlacementStatus] ne "LOCKED" || [dict exists $clock_set $inst]} continue
+      set box [$inst getBBox]
+      if {abs(([$box xMin] + [$box xMax]) / 2 - $x) <= $radius && abs(([$box yMin] + [$box yMax]) / 2 - $y) <= $radius} {
+        $inst setPlacementStatus PLACED
+        incr released
+      }
+    }
+  }
+  utl::warn FLW 992 "ECO: [expr {[llength $stuck] / 2}] cells found no room, $released placed cells within [expr {$radius / $micron}] um released"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+step_done "legalization"
+
+# Nets whose pins were added, removed or moved: every net of a new, removed,
+# resized or moved cell, and both nets of a pin that changed its net
+set after [instance_state]
+set nets {}
+set added 0
+set resized 0
+set removed 0
+dict for {name state} $after {
+  if {![dict exists $before $name]} {
+    incr added
+    foreach {pin net} [lindex $state end] {
+      dict set nets $net 1
+    }
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old eq $state} continue
+  if {[lindex $old 0] ne [lindex $state 0]} {
+    incr resized
+  }
+  if {[lrange $old 0 end-1] ne [lrange $state 0 end-1]} {
+    foreach {pin net} [concat [lindex $old end] [lindex $state end]] {
+      dict set nets $net 1
+    }
+    continue
+  }
+  set old_pins [lindex $old end]
+  set new_pins [lindex $state end]
+  foreach pin [lsort -unique [concat [dict keys $old_pins] [dict keys $new_pins]]] {
+    set old_net [expr {[dict exists $old_pins $pin] ? [dict get $old_pins $pin] : ""}]
+    set new_net [expr {[dict exists $new_pins $pin] ? [dict get $new_pins $pin] : ""}]
+    if {$old_net ne $new_net} {
+      dict set nets $old_net 1
+      dict set nets $new_net 1
+    }
+  }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+    foreach {pin net} [lindex $state end] {
+      dict set nets $net 1
+    }
+  }
+}
+dict unset nets ""
+utl::info FLW 988 "ECO: $added cells added, $resized resized, $removed removed, $free legalized"
+
+if {$added + $resized + $removed == 0} {
+  file copy -force $::env(RESULTS_DIR)/6_final.odb $out/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
+  utl::info FLW 982 "ECO: the repair changed nothing, the routed database passes through unchanged"
+  return
+}
+
+# The global router destroys the wires of the nets that it routes again and
+# frees their tracks. A wire destroyed ahead of it stays counted as a
+# blockage, and the incremental route then ran for over 20 minutes in maze
+# routing. So the wires of changed nets that it left alone go after it.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+set leftover [destroy_wires [dict keys $nets]]
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+utl::info FLW 989 "ECO: $unrouted nets to route again, $leftover of them left alone by the global router"
+step_done "global route"
+
+# Detailed route
+#
+# The router can stop on a pin without an access point (DRT-1231) on a net
+# that the ECO did not touch, beside a new cell whose neighbour's old wire
+# still stands. The wires of those nets are destroyed too and the route
+# runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+proc route_eco {route_args} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names {}
+    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+      if {[regexp {^PIN/(.*)$} $pin -> port]} {
+        set net [[$block findBTerm $port] getNet]
+      } else {
+        regexp {^(.*)/([^/]+)$} $pin -> inst term
+        set net [[[$block findInst $inst] findITerm $term] getNet]
+      }
+      lappend names [$net getName]
+    }
+    if {$attempt == 3 || ![llength $names]} {
+      error $message
+    }
+    set names [lsort -unique $names]
+    utl::warn FLW 990 "ECO: DRT-1231 on [llength $names] nets ([join [lrange $names 0 9] {, }]), routed again"
+    destroy_wires $names
+  }
+}
+route_eco $route_args
+step_done "detailed route"
+
+# Antennas
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  if {![repair_antennas]} break
+  route_eco $route_args
+  incr antenna_rounds
+}
+set antennas [check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log]
+utl::info FLW 991 "ECO: router DRC count [drt::detailed_route_num_drvs], $antennas antenna violations after $antenna_rounds repair rounds"
+step_done "antennas"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $out/6_1_fill.odb
+write_sdc -no_timestamp $out/6_1_fill.sdc
+step_done "fill and write"
+
+read_extracted $out/6_1_fill.odb $::env(OBJECTS_DIR)/eco_after.spef
+report_figures after
+step_done "timing after"

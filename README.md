@@ -58,8 +58,10 @@ Open:
   M6.W.2 bars of the slice via stacks and the far leaf clock buffers. Its
   global route ran without repair, since with the repair the center channel
   overflowed or the detailed route did not converge (runs b and c), so
-  slew, setup and hold after the tree stage are left to a scripted ECO on
-  the routed database, which is written but not yet run on run c. Sign-off
+  slew, setup and hold after the tree stage are left to the scripted ECO on
+  the routed database (`make top-eco`, `flow/top/eco.tcl`). It is still in
+  development on run a's database, where its incremental detailed route had
+  not finished, and has not run on run c. Sign-off
   of run c ends FAIL on three pending rows of run a that no longer fail
   (macros, drc, levels; removed since) and open on slack (setup -128 ps at
   SS, hold -86 ps at FF), electrical (166 slew pins), clocks (clock slew
