@@ -38,7 +38,7 @@ include $(SLICE_ROOT)/flow/stamps.mk
 # SRAM Liberty copies without internal power
 SLICE_VIEW_FILES = $(SLICE_VIEWS)/fakeregfile_64x64.lib $(SLICE_VIEWS)/fakeram_256x128.lib
 $(SLICE_VIEW_FILES) &: $(call stamp,$(SLICE_VIEWS)/stamp,$(SLICE_ROOT)/flow/common/macro_views.py)
-	$(PYTHON) $< --out $(SLICE_VIEWS)
+	$(PYTHON) $(SLICE_ROOT)/flow/common/macro_views.py --out $(SLICE_VIEWS)
 slice-views: $(SLICE_VIEW_FILES)
 
 # Each stage depends on the content of its sources (flow/stamps.mk), and the
