@@ -196,3 +196,21 @@ worse than run a's: run c's tree stage balanced to the final views' later
 insertion (626 ps against 516), with 7,410 hold buffers, and no global-route
 repair followed. The ECO on the routed database is the next step, then the
 slice stacks' drop (wider M8 and M9 straps, or more stacks).
+
+ECO stage: first trial on run a
+-------------------------------
+
+``flow/top/eco.tcl`` (``make top-eco``) ran on a copy of run a's routed
+database. Before the ECO, on parasitics extracted from that database, setup
+was -158.2 ps at SS (63 endpoints) with 94 slew pins, and hold -70.9 ps at FF
+(510 endpoints), as sign-off had found. The repair then added 1,653 cells
+(22 slew buffers in 19 nets, 547 hold buffers among them), resized 12 and
+removed 2, with the 1,255 clock nets held, and left no endpoint under the
+10 ps hold margin on its own estimate. Legalizing the new cells found no
+room for one. The changed nets (3,229) were rerouted on new guides, and one
+net whose pin had no access point (DRT-1231) was rerouted whole.
+
+Its detailed route did not converge in this session: it still had 3,446
+violations after its later passes and had not finished when the session's
+records were written. So the ECO has no routed result yet, and it was not
+run on run c.
