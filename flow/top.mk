@@ -105,9 +105,10 @@ $(TOP_HANDOFF_FILES) &: $(TOP_RESULTS)/6_final.gds $(TOP_ROOT)/flow/top/views.tc
 top-handoff: $(TOP_HANDOFF_FILES)
 
 # Timing ECO on the routed top, then the final report and GDS again. Its
-# results are the top's final ones. The routed top is no prerequisite by
-# time stamp: flow/top/*.tcl, eco.tcl included, is one of the floorplan's, so
-# a newer script would rebuild the top from its floorplan. Run make top-final first.
+# results are the top's final ones. The routed top is not a prerequisite by
+# time stamp, because flow/top/*.tcl (eco.tcl too) is one of the floorplan's
+# and a newer script would rebuild the top from its floorplan. Run make
+# top-final first.
 TOP_ECO = $(TOP_BUILD)/eco
 TOP_FINAL = $(TOP_ECO)/results
 TOP_ECO_DIRS = LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects

@@ -214,3 +214,9 @@ Its detailed route did not converge in this session: it still had 3,446
 violations after its later passes and had not finished when the session's
 records were written. So the ECO has no routed result yet, and it was not
 run on run c.
+
+A later trial routed run a's database with no change at all: the router then
+found 407 spacing violations on the clock tree's nets, which it read back
+against their non-default rule (double spacing) and never cleared. The ECO
+script now takes the rules off for its route and puts them back after it.
+That version has not yet been run through.
