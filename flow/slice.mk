@@ -116,7 +116,7 @@ slice-gds: $(SLICE_RESULTS)/6_final.gds
 # then the final report and GDS again. Its results are the slice's final ones.
 SLICE_ECO = $(SLICE_BUILD)/eco
 SLICE_FINAL = $(SLICE_ECO)/results
-$(SLICE_FINAL)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.gds $(call stamp,$(SLICE_STAMPS)/eco,$(SLICE_ROOT)/flow/slice/eco.tcl)
+$(SLICE_FINAL)/6_1_fill.odb: $(SLICE_RESULTS)/6_final.gds $(call stamp,$(SLICE_STAMPS)/eco,$(addprefix $(SLICE_ROOT)/flow/,slice/eco.tcl common/hold_endpoints.tcl))
 	mkdir -p $(SLICE_FINAL) $(SLICE_ECO)/logs $(SLICE_ECO)/reports
 	$(SLICE_ORFS) run RUN_SCRIPT=$(SLICE_ROOT)/flow/slice/eco.tcl RUN_LOG_NAME_STEM=eco \
 		LOG_DIR=$(SLICE_ECO)/logs REPORTS_DIR=$(SLICE_ECO)/reports \

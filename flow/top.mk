@@ -113,7 +113,7 @@ TOP_ECO = $(TOP_BUILD)/eco
 TOP_FINAL = $(TOP_ECO)/results
 TOP_ECO_DIRS = LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
 TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
-$(TOP_FINAL)/6_1_fill.odb: $(TOP_ROOT)/flow/top/eco.tcl $(wildcard $(TOP_RESULTS)/6_final.odb)
+$(TOP_FINAL)/6_1_fill.odb: $(TOP_ROOT)/flow/top/eco.tcl $(TOP_ROOT)/flow/common/hold_endpoints.tcl $(wildcard $(TOP_RESULTS)/6_final.odb)
 	test -f $(TOP_RESULTS)/6_final.odb || { echo "no routed top at $(TOP_RESULTS): run make top-final"; exit 1; }
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc

@@ -346,6 +346,13 @@ class Top:
     def offset_write(self, t, slice_index, value):
         self._offsets.append((t, len(self._offsets), slice_index, clip_offset(value, self.S)))
 
+    def check_navigation_reads(self):
+        """The navigation store has no reset, so a symbol boundary must take its bit from a written word."""
+        if self.unwritten_symbols:
+            round_index, lane, symbol = self.unwritten_symbols[0]
+            raise ValueError(f"slice {lane // CHANNELS} channel {lane % CHANNELS} takes symbol {symbol} in round "
+                             f"{round_index} from a navigation word that this segment never wrote")
+
     def trace(self, slice_index, channel_index):
         """Keep the visit-by-visit state of one channel in self.traces[(slice, channel)]."""
         self._traced.append((slice_index, channel_index))

@@ -257,11 +257,7 @@ class Case:
         self.place_records()
         for segment in self.segments:
             segment.words = segment.top.run(segment.length())
-            # the navigation store has no reset, so a symbol boundary must take its bit from a written word
-            if segment.top.unwritten_symbols:
-                round_index, lane, symbol = segment.top.unwritten_symbols[0]
-                raise ValueError(f"slice {lane // model.CHANNELS} channel {lane % model.CHANNELS} takes symbol {symbol} "
-                                 f"in round {round_index} from a navigation word that this segment never wrote")
+            segment.top.check_navigation_reads()
         self.accept_windows()
         self.read_values()
         self.tready_checks()

@@ -217,11 +217,7 @@ class Segment(Top):
     def finish(self):
         end = self.cut if self.cut is not None else self.length
         self.run(end + LOOKAHEAD)
-        # the navigation store has no reset, so a symbol boundary must take its bit from a written word
-        if self.unwritten_symbols:
-            round_index, lane, symbol = self.unwritten_symbols[0]
-            raise ValueError(f"channel {lane % CHANNELS} takes symbol {symbol} in round {round_index} "
-                             "from a navigation word that this segment never wrote")
+        self.check_navigation_reads()
         z_i, z_q = self.slice_samples(0)
         count = sum(1 for m in range(len(z_i)) if FIRST_SAMPLE + 4 * m < end)
         samples = [(int(z_i[m]), int(z_q[m])) for m in range(count)]

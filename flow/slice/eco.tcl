@@ -12,22 +12,9 @@ set out $::env(SLICE_ECO_RESULTS)
 set margin $::env(HOLD_SLACK_MARGIN)
 set delay_cell [lindex [get_lib_cells */$::env(SLICE_ECO_DELAY_CELL)] 0]
 
-proc short_endpoints {margin} {
-  set ends {}
-  foreach corner [sta::scenes] {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-                    -group_path_count 1000 -endpoint_path_count 1] {
-      set pin [get_full_name [get_property $path endpoint]]
-      set slack [get_property $path slack]
-      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
-        dict set ends $pin $slack
-      }
-    }
-  }
-  return $ends
-}
+source [file join [file dirname [info script]] .. common hold_endpoints.tcl]
 
-set ends [short_endpoints $margin]
+set ends [short_endpoints $margin 1000]
 utl::info FLW 970 "hold ECO: [dict size $ends] endpoints under $margin ps of hold slack"
 if {[dict size $ends]} {
   remove_fillers
@@ -49,7 +36,7 @@ if {[dict size $ends]} {
       utl::info FLW 972 [format "hold ECO: eco_hold_%d before %s (%.1f ps)" $added $pin $slack]
       incr added
     }
-    set ends [short_endpoints $margin]
+    set ends [short_endpoints $margin 1000]
   }
 
   # Only the new cells move, every other instance held, and each keeps a

@@ -78,21 +78,7 @@ proc report_figures {stage} {
   return $total
 }
 
-# Endpoints under the hold margin at any corner, each with its worst slack
-proc short_endpoints {margin} {
-  set ends {}
-  foreach corner [sta::scenes] {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $margin \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      set pin [get_full_name [get_property $path endpoint]]
-      set slack [get_property $path slack]
-      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
-        dict set ends $pin $slack
-      }
-    }
-  }
-  return $ends
-}
+source $::env(TOP_ROOT)/flow/common/hold_endpoints.tcl
 
 # Master, place and connections of every instance, to find what the repair
 # and the legalization changed
@@ -121,7 +107,7 @@ read_extracted $::env(RESULTS_DIR)/6_final.odb $::env(OBJECTS_DIR)/eco_before.sp
 est::set_parasitics_src placement
 step_done "extraction"
 set violations [report_figures before]
-set short [dict size [short_endpoints $margin]]
+set short [dict size [short_endpoints $margin 100000]]
 utl::info FLW 981 "ECO: $violations setup failures and slew, capacitance or fanout violations, $short endpoints under $margin ps of hold slack"
 step_done "timing before"
 
@@ -207,7 +193,7 @@ step_done "hold repair"
 # about twice what the cell adds at the slow corner.
 set delay_cell [lindex [get_lib_cells */$::env(TOP_ECO_DELAY_CELL)] 0]
 set delays 0
-set ends [short_endpoints $margin]
+set ends [short_endpoints $margin 100000]
 for {set round 0} {$round < 3 && [dict size $ends]} {incr round} {
   set inserted 0
   dict for {pin slack} $ends {
@@ -223,7 +209,7 @@ for {set round 0} {$round < 3 && [dict size $ends]} {incr round} {
     incr inserted
   }
   if {$inserted == 0} break
-  set ends [short_endpoints $margin]
+  set ends [short_endpoints $margin 100000]
 }
 utl::info FLW 986 "ECO: $delays delay cells, [dict size $ends] endpoints still under $margin ps of hold slack"
 step_done "delay cells"
