@@ -39,7 +39,7 @@ frozen at commit f644ea2.
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD, 0.22% VSS; top 3.09% VDD at a slice | sign-off `ir`, `top-route` c |
 | clock slew | 60 ps at TT | slice 40.9 ps, top 162 ps (30 pins) | sign-off `clocks`, `top-route` c |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | sign-off `coverage` |
-| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains and 72 of 72 through the top shift clean | `make scan-shift-slice`, `scan-shift-top` |
+| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains and 72 of 72 through the top shift clean (runs `slice-route` e and `top-route` a; not run on run c) | `make scan-shift-slice`, `scan-shift-top` |
 
 ## What is closed and what is open
 
