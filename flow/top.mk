@@ -108,13 +108,27 @@ TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 # buffers beside loads over 90% of the slew limit
 TOP_ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_SLEW_MARGIN ?= 10
+# clock sinks over 55 ps at SS (about 52 at TT, against 60 at sign-off), port
+# registers over 40 ps from the mean moved up their leaf to within 30 (50 at
+# sign-off)
+TOP_ECO_CLOCK_SLEW ?= 55
+TOP_ECO_CLOCK_BUFFER ?= BUFx8_ASAP7_75t_L
+TOP_ECO_PORT_SKEW ?= 40
+TOP_ECO_PORT_TARGET ?= 30
+TOP_ECO_HOLD_MARGIN ?= 5
+# incremental: changed nets and their neighbours' routed again; full: every
+# wire but the supply's
+TOP_ECO_ROUTE ?= full
 $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
 		top/eco.tcl top/legalize.tcl common/hold_endpoints.tcl))
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \
 		TOP_ECO_RESULTS=$(TOP_FINAL) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) \
-		TOP_ECO_SLEW_CELL=$(TOP_ECO_SLEW_CELL) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) > /dev/null
+		TOP_ECO_SLEW_CELL=$(TOP_ECO_SLEW_CELL) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+		TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
+		TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_PORT_TARGET=$(TOP_ECO_PORT_TARGET) \
+		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) > /dev/null
 	test -s $@
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_1_fill.odb $(TOP_STAMPS)/final

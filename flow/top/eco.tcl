@@ -12,7 +12,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set out $::env(TOP_ECO_RESULTS)
-set margin $::env(HOLD_SLACK_MARGIN)
+set margin $::env(TOP_ECO_HOLD_MARGIN)
 
 set ::step_start [clock seconds]
 proc step_done {step} {
@@ -101,12 +101,212 @@ set short [dict size [short_endpoints $margin 100000]]
 utl::info FLW 981 "ECO: $violations setup failures and slew, capacitance or fanout violations, $short endpoints under $margin ps of hold slack"
 step_done "timing before"
 
-if {$violations + $short == 0} {
-  file copy -force $::env(RESULTS_DIR)/6_final.odb $out/6_1_fill.odb
-  file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
-  utl::info FLW 982 "ECO: nothing to mend, the routed database passes through unchanged"
-  return
+# The global router's incremental mode is open around the edits, so that the
+# nets that they change get guides; opened only after them, it gave the
+# changed nets no guides at all (6,278 nets left open on run c). With it open,
+# a resized cell's pin no longer met the stored route of its net, and the
+# router stopped the repair (GRT-0703, run c). So the ECO only inserts cells,
+# and resizes none: the stock repair_design and repair_timing are not run.
+remove_fillers
+set before [instance_state]
+global_route -start_incremental
+
+# Clock: sink slew and port skew
+#
+# Sign-off limits the slew at clock sinks to 60 ps at TT and each port
+# register's clock to TOP_ECO_PORT_SKEW ps from the mean over the port
+# registers of its clock. On run e before the ECO, two sinks at the far end
+# of long leaf nets read 77 and 69 ps at TT (81 and 72 at SS), and the
+# leaf of u_reset.drain_reset_n sat behind two delay buffers of the leaf
+# balance and four more above them: 74 ps after the mean at SS, and the
+# launch of its worst setup path (-17 ps). Both are mended here, before the
+# clock network is held.
+source $::env(TOP_FLOW)/clock_branches.tcl
+
+proc clock_pin_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
+
+# Sinks over limit at the slow corner, by net: a buffer of their own beside
+# them. Drivers are not resized (see above).
+proc clock_slew_step {limit buffer} {
+  set plan {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_pin_slew $pin] <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend plan [[$iterm getNet] getName] $iterm
+  }
+  set block [ord::get_db_block]
+  set added 0
+  dict for {name sinks} $plan {
+    set net [$block findNet $name]
+    set driver [[clock_driver $net] getInst]
+    set master [[$driver getMaster] getName]
+    set xs 0.0
+    set ys 0.0
+    foreach iterm $sinks {
+      lassign [iterm_location $iterm] x y
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+    set count [llength $sinks]
+    set inst [clock_buffer eco_clk_slew $buffer [expr {$xs / $count}] [expr {$ys / $count}] $net $sinks]
+    utl::info FLW 976 "ECO clock slew: [$inst getName] beside $count sinks of $name (driver $master)"
+    incr added
+  }
+  return $added
+}
+
+# Register clock pins of a clock whose data pins meet a port through logic
+# alone: the registers reached from the data inputs forward, and from the
+# outputs backward, through cells that are neither registers, clock gates
+# nor slices. The scan enable, which sign-off holds constant in each mode,
+# is left out.
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$master getName]]}]
+}
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "scan_en"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } else {
+      lappend backward $net
+    }
+  }
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $seen f$net]} continue
+    dict set seen f$net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {[is_logic $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend forward [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $seen b$net]} continue
+    dict set seen b$net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {[is_logic $inst]} {
+        foreach in [$inst getITerms] {
+          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND CLOCK}} {
+            lappend backward [$in getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc port_clock_pins {clock} {
+  set of_clock {}
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    dict set of_clock [[sta::sta_to_db_pin $pin] getInst] $pin
+  }
+  set pins {}
+  foreach inst $::port_register_list {
+    if {[dict exists $of_clock $inst]} {
+      lappend pins [dict get $of_clock $inst]
+    }
+  }
+  return $pins
+}
+set ::port_register_list [port_registers]
+
+# A port register more than limit ps after the mean moves its clock pin up
+# its leaf, through plain buffers only, to the first net whose arrival is
+# within target ps of the mean. One before the mean by more than limit is
+# reported.
+proc port_skew_step {clock limit target} {
+  set pins [port_clock_pins $clock]
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set mean [expr {$total / [llength $pins]}]
+  utl::info FLW 977 [format "ECO port skew: %d port registers of %s, mean clock arrival %.1f ps" [llength $pins] $clock $mean]
+  set moved 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival < $mean - $limit} {
+      utl::warn FLW 978 [format "ECO port skew: %s %.1f ps before the mean" [get_full_name $pin] [expr {$mean - $arrival}]]
+      continue
+    }
+    if {$arrival <= $mean + $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set choice ""
+    for {set hop 0} {$hop < 8} {incr hop} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {![string match BUFx* [[$inst getMaster] getName]]} break
+      set input [$inst findITerm A]
+      set net [$input getNet]
+      set upstream [get_property [get_pins [iterm_name $input]] arrival_max_rise]
+      if {$upstream <= $mean + $target} {
+        set choice $net
+        break
+      }
+    }
+    if {$choice eq "" || $upstream < $mean - $limit} {
+      utl::warn FLW 979 [format "ECO port skew: %s %.1f ps after the mean, no net up its leaf within %.0f ps" \
+        [get_full_name $pin] [expr {$arrival - $mean}] $target]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $choice
+    utl::info FLW 974 [format "ECO port skew: %s from %.1f to about %.1f ps after the mean, on %s" \
+      [get_full_name $pin] [expr {$arrival - $mean}] [expr {$upstream - $mean}] [$choice getName]]
+    incr moved
+  }
+  return $moved
+}
+
+set added [clock_slew_step $::env(TOP_ECO_CLOCK_SLEW) $::env(TOP_ECO_CLOCK_BUFFER)]
+set retapped 0
+foreach clock {clk s_axil_aclk} {
+  incr retapped [port_skew_step $clock $::env(TOP_ECO_PORT_SKEW) $::env(TOP_ECO_PORT_TARGET)]
+}
+foreach clock {clk s_axil_aclk} {
+  set pins [port_clock_pins $clock]
+  set arrivals {}
+  foreach pin $pins {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  utl::info FLW 968 [format "ECO port skew after: %s, mean %.1f ps, from %.1f to %+.1f ps about it" $clock $mean \
+    [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+}
+utl::info FLW 973 "ECO clock: $added buffers beside slow sinks, $retapped port registers moved up their leaf"
+step_done "clock"
 
 # Clock network as built
 #
@@ -162,15 +362,6 @@ proc clock_signature {} {
 set clock_before [clock_signature]
 utl::info FLW 984 "ECO: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
 
-# The global router's incremental mode is open around the edits, so that the
-# nets that they change get guides; opened only after them, it gave the
-# changed nets no guides at all (6,278 nets left open on run c). With it open,
-# a resized cell's pin no longer met the stored route of its net, and the
-# router stopped the repair (GRT-0703, run c). So the ECO only inserts cells,
-# and resizes none: the stock repair_design and repair_timing are not run.
-remove_fillers
-set before [instance_state]
-global_route -start_incremental
 
 # Slew: a buffer beside the loads of each net with a pin over the limit at any
 # corner, less TOP_ECO_SLEW_MARGIN percent. For a load, the net's loads over
@@ -178,7 +369,6 @@ global_route -start_incremental
 # away. In run top-route d2, a NOR2x1 of a synchronous reset drove 20 fF of
 # wire to u_registers.epoch_hold[15] (328 ps of slew at SS), which was also
 # the worst setup path (-71 ps).
-source $::env(TOP_FLOW)/clock_branches.tcl
 
 # A pin by the name that a report gives, whose brackets get_pins would read
 # as a pattern; a port by its own name
@@ -538,6 +728,25 @@ dict for {name state} $after {
 }
 set neighbours [destroy_wires [neighbour_nets $changed_cells]]
 utl::info FLW 997 "ECO: $neighbours nets of cells beside [llength $changed_cells] new or moved cells routed again"
+
+# Full route (TOP_ECO_ROUTE full): every wire but the supply's destroyed and
+# routed again on the kept guides, clock nets with their rules, as in the
+# first detailed route and in the slice's ECO. On run e the incremental route
+# stopped three times on pins without an access point (DRT-1231), one of them
+# on a cell that abuts no new one.
+set full_route [expr {$::env(TOP_ECO_ROUTE) eq "full"}]
+if {$full_route} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  utl::info FLW 970 "ECO: full route, $count more wires destroyed"
+} elseif {$::env(TOP_ECO_ROUTE) ne "incremental"} {
+  utl::error FLW 969 "ECO: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not incremental or full"
+}
 # Nets of two or more pins without a wire
 proc open_nets {} {
   set count 0
@@ -603,7 +812,7 @@ proc route_eco {route_args} {
 set rules {}
 foreach net [$block getNets] {
   set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
+  if {$rule ne "NULL" && !$full_route} {
     dict set rules $net $rule
     $net setNonDefaultRule NULL
   }
