@@ -528,3 +528,94 @@ What the ECO on run e needs: the slice ECO's way (every signal wire routed
 again on its kept guides, about as long as the first detailed route), or a
 site kept free beside each new cell during its legalization, as the slice
 ECO does, so that no neighbour's pin loses its access.
+
+Run e read by sign-off, before any ECO
+--------------------------------------
+
+Sign-off's own timing groups (``signoff run --only clocks,slack,electrical``)
+on run e's routed database, before any ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run e
+     - run d2 with its ECO
+   * - setup, SS
+     - -46.3 ps at ``scan_out[43]`` (6 outputs, ``u_slice4``'s scan
+       outputs); -17.1 ps from ``u_reset.drain_reset_n`` (13 endpoints)
+     - -43 ps (26), -16 ps at ``scan_out[42]``
+   * - hold
+     - -12.6 ps at SS (2), -2.7 ps at TT (4), -10.0 ps at FF (16)
+     - met at SS, TT and FF
+   * - slew, SS
+     - none over 320 ps
+     - 4 pins
+   * - clock slew, TT
+     - 77.0 ps at ``u_registers.select[16]``, 2 pins over 60
+     - 86.6 ps, 27 pins
+   * - port skew, SS
+     - 73.6 ps at ``u_reset.drain_reset_n``, 1 of 660 over 50
+     - 80.3 ps at ``u_dispatcher_reset/stage[0]``
+
+The two clock misses have one cause each. ``select[16]`` and
+``u_halfband1.history[29]`` are the far sinks of leaf nets of 22 fF, with
+21 ps of wire from their BUFx12f; the slew comes from the wire, so a larger
+driver would not help. The leaf of ``drain_reset_n`` sits behind two of the
+leaf balance's delay buffers, which stand behind four more above its branch
+buffer: 406 ps at TT against 382 ps for the mean of the port registers. The
+same late launch makes its -17 ps setup path into the second halfband. Next
+after those two, the eleven ``u_timebase.epoch_tow`` sinks of one leaf read
+57 to 59 ps at TT.
+
+ECO on run e with a clock step (run e4)
+---------------------------------------
+
+The ECO of commit dfdcd76 adds a clock step ahead of the insertions, while
+the clock network is still free:
+
+- a BUFx8 beside the sinks of each clock net whose slew at a sink is over
+  55 ps at SS (about 52 ps at TT): ``select[16]``, ``history[29]`` and the
+  eleven ``epoch_tow`` sinks, three buffers;
+- each port register more than 40 ps after the mean of its clock's port
+  registers moves its clock pin up its leaf, through plain buffers only, to
+  the first net within 30 ps of the mean. The port registers are found as
+  sign-off counts them (660 of ``clk``, 96 of ``s_axil_aclk``): forward from
+  the data inputs and back from the outputs through logic alone, the scan
+  enable left out. ``drain_reset_n`` moved from 79 to about 30 ps after the
+  mean, ``u_reset.rst_q`` from 45 to 15; the spread after the step was
+  -19 to +40 ps.
+
+The hold margin went from 10 to 5 ps (463 delay cells against 867), and the
+step routes either the changed nets and their neighbours' (``incremental``)
+or every wire (``full``). Run e4 is the incremental form, on 7 threads: 485
+cells added, 4,109 nets routed again in 39 minutes, no router violation and
+no stop on DRT-1231 this time. The full form of the same edits (run e5) was
+stopped in its first pass once run e4 had finished.
+
+Sign-off's timing groups on run e4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run e4
+   * - setup, SS
+     - -35.7 ps at ``scan_out[42]`` (7 outputs, ``u_slice4``'s and
+       ``u_slice6``'s); -0.7 ps at ``u_gain.low_carry`` (1 endpoint)
+   * - hold
+     - -3.7 ps at FF, ``history[47]`` to ``history[29]`` (1 endpoint); met
+       at SS and TT
+   * - slew and capacitance
+     - met
+   * - clock slew and port skew
+     - met at every corner
+
+The clock step closed both clock items, and the retap of ``drain_reset_n``
+its setup path. The scan outputs did not close. ``u_slice4/scan_out[2]``
+drives 20 fF of wire to the first buffer (134 ps of slew, 483 ps after its
+clock pin at SS), and the route to ``scan_out[42]`` on the north edge
+crosses the whole top row, where only the 12 um channel between slices takes
+a buffer; the two setup buffers that the ECO put halfway along wires moved
+it by 12 ps. ``history[29]`` lost hold behind its new clock buffer, whose
+net the ECO timed on a placement estimate.

@@ -122,6 +122,7 @@ global_route -start_incremental
 # launch of its worst setup path (-17 ps). Both are mended here, before the
 # clock network is held.
 source $::env(TOP_FLOW)/clock_branches.tcl
+set ::clock_moved {}
 
 proc clock_pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -150,6 +151,9 @@ proc clock_slew_step {limit buffer} {
       set ys [expr {$ys + $y}]
     }
     set count [llength $sinks]
+    foreach iterm $sinks {
+      dict set ::clock_moved [[$iterm getInst] getName] 1
+    }
     set inst [clock_buffer eco_clk_slew $buffer [expr {$xs / $count}] [expr {$ys / $count}] $net $sinks]
     utl::info FLW 976 "ECO clock slew: [$inst getName] beside $count sinks of $name (driver $master)"
     incr added
@@ -283,6 +287,7 @@ proc port_skew_step {clock limit target} {
     }
     $iterm disconnect
     $iterm connect $choice
+    dict set ::clock_moved [[$iterm getInst] getName] 1
     utl::info FLW 974 [format "ECO port skew: %s from %.1f to about %.1f ps after the mean, on %s" \
       [get_full_name $pin] [expr {$arrival - $mean}] [expr {$upstream - $mean}] [$choice getName]]
     incr moved
@@ -370,11 +375,17 @@ utl::info FLW 984 "ECO: [llength $clock_nets] clock nets and [llength $clock_cel
 # wire to u_registers.epoch_hold[15] (328 ps of slew at SS), which was also
 # the worst setup path (-71 ps).
 
-# A pin by the name that a report gives, whose brackets get_pins would read
-# as a pattern; a port by its own name
+# A pin by the name that a report gives: brackets in an instance name are
+# escaped for get_pins, which would read them as a pattern; a slice's bus pin
+# (u_slice4/scan_out[2]) is found as written, and a port by its own name.
+# Without the second form, no slice pin was found and the setup step passed
+# over the slices' outputs.
 proc sta_pin {name} {
   set escaped [string map {[ \\[ ] \\]} $name]
   set pin [get_pins -quiet $escaped]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet $name]
+  }
   if {$pin eq ""} {
     set pin [get_ports -quiet $name]
   }
@@ -472,9 +483,11 @@ for {set round 0} {$round < 2} {incr round} {
 utl::info FLW 995 "ECO: $slew_added buffers beside loads over [expr {round($factor * 100)}]% of the slew limit"
 step_done "slew buffers"
 
-# Setup: on the worst path into each endpoint that misses setup at the slow
-# corner, one insertion. Where a wire on the path adds over 15 ps, a buffer
-# halfway along it drives the path's load alone. Otherwise, where a driver on
+# Setup: on the worst path into each endpoint under TOP_ECO_SETUP_MARGIN ps
+# of setup slack at the slow corner, one change. A port fed from a slice
+# output through buffers gets one buffer beside the slice pin instead. A slice
+# output over 8 fF gets a buffer beside it. Otherwise, where a wire on the path adds over
+# 15 ps, a buffer halfway along it drives the path's load alone. Otherwise, where a driver on
 # the path carries over 10 fF and four loads, its other loads go behind a
 # buffer at their centre, so that the path's load sees less. In run top-route
 # e the worst paths were a slice's scan output into 21 fF of wire and a reset
@@ -497,8 +510,97 @@ proc path_hops {endpoint} {
   return $hops
 }
 
+# An output port fed from a slice output through buffers of one load each:
+# the hops' names, or nothing
+proc port_chain {hops} {
+  set start -1
+  for {set i 0} {$i < [llength $hops]} {incr i} {
+    set name [lindex [lindex $hops $i] 0]
+    if {[string first / $name] < 0} continue
+    set pin [sta_pin $name]
+    if {$pin ne "" && [get_property $pin direction] eq "output"
+        && [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set start $i
+      break
+    }
+  }
+  if {$start < 0} {
+    return {}
+  }
+  set buffers {}
+  foreach hop [lrange $hops [expr {$start + 1}] end-1] {
+    lassign $hop name master delay cap fanout
+    if {![string match BUF* $master] || ($fanout ne "" && $fanout != 1)} {
+      return {}
+    }
+    regexp {^(.*)/[^/]+$} $name -> inst
+    if {$inst ni $buffers} {
+      lappend buffers $inst
+    }
+  }
+  return [list [lindex [lindex $hops $start] 0] $buffers [lindex [lindex $hops end] 0]]
+}
+
 proc setup_fix {endpoint cell} {
+  if {[dict exists $::rebuffered [get_full_name $endpoint]]} {
+    return 0
+  }
   set hops [path_hops $endpoint]
+
+  # A port fed from a slice output through a chain of buffers: the chain
+  # comes out and one TOP_ECO_PORT_BUFFER beside the slice pin drives the
+  # port, over the slice in its way. On run e with its first ECO,
+  # u_slice4/scan_out[2] drove 20 fF to a buffer in the vertical channel
+  # 46 um east, and three more led up that channel to scan_out[42] on the
+  # north edge: 170 ps from the slice pin to the port, -36 ps. u_slice0's own
+  # scan outputs, one BUFx2 beside the pin and 146 um over the slice, had
+  # 90 ps (run d2).
+  set chain [port_chain $hops]
+  if {[llength $chain] && [llength [lindex $chain 1]] && ![dict exists $::rebuffered [lindex $chain 2]]} {
+    lassign $chain slice_pin buffers port
+    # In the database: remove_buffers merged the nets under the open
+    # incremental global route, which stopped on it (GRT-0703).
+    set block [ord::get_db_block]
+    set micron [$block getDbUnitsPerMicron]
+    set iterm [sta::sta_to_db_pin [sta_pin $slice_pin]]
+    lassign [iterm_location $iterm] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_ECO_PORT_BUFFER)] eco_port_$::setup_count]
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus PLACED
+    [[$block findInst [lindex $buffers end]] findITerm Y] disconnect
+    [$inst findITerm A] connect [$iterm getNet]
+    [$inst findITerm Y] connect [[$block findBTerm $port] getNet]
+    foreach name [lreverse $buffers] {
+      set buffer [$block findInst $name]
+      set net [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      if {$net ne "NULL" && [$net getITermCount] == 0 && [$net getBTermCount] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+    utl::info FLW 967 "ECO setup: $port from $slice_pin through [llength $buffers] buffers, now one beside the slice pin"
+    dict set ::rebuffered $port 1
+    incr ::setup_count
+    return 1
+  }
+
+  # A slice output that drives over 8 fF gets a buffer beside it, since the
+  # slice's output delay grows with its load. On run e with its first ECO,
+  # u_slice4/scan_out[2] drove 20 fF of wire at 134 ps of slew, 483 ps after
+  # its clock pin, and scan_out[42] missed setup by 36 ps.
+  foreach hop $hops {
+    lassign $hop name master delay cap fanout
+    if {[string first / $name] < 0 || $cap eq "" || $cap <= 8.0} continue
+    set pin [sta_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location [iterm_location $iterm] \
+      -buffer_name eco_setup_$::setup_count -net_name eco_setup_net_$::setup_count
+    incr ::setup_count
+    return 1
+  }
   set worst_wire 0.0
   set wire_load ""
   set worst_load 0.0
@@ -548,10 +650,11 @@ proc setup_fix {endpoint cell} {
 }
 
 set ::setup_count 0
+set ::rebuffered {}
 set slow [lindex [sta::scenes] 0]
 for {set round 0} {$round < 2} {incr round} {
   set ends {}
-  foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max 0 \
+  foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max $::env(TOP_ECO_SETUP_MARGIN) \
                   -group_path_count 200 -endpoint_path_count 1] {
     lappend ends [get_full_name [get_property $path endpoint]]
   }
@@ -571,7 +674,23 @@ step_done "setup buffers"
 set delay_cell [lindex [get_lib_cells */$::env(TOP_ECO_DELAY_CELL)] 0]
 set small_cell [lindex [get_lib_cells */$::env(TOP_DELAY_BUFFER)] 0]
 set delays 0
-set ends [short_endpoints $margin 100000]
+
+# Endpoints under the margin, or under the margin and TOP_ECO_CLOCK_HOLD_EXTRA
+# where the clock step above moved the capturing register's clock, whose new
+# net is only estimated here. On run e, with 5 ps for all, the ECO found no
+# endpoint under it before its route and sign-off read -3.7 ps at FF after it
+# at u_halfband1.history[29], behind its new clock buffer.
+proc hold_ends {margin extra} {
+  set ends {}
+  dict for {pin slack} [short_endpoints [expr {$margin + $extra}] 100000] {
+    if {$slack < $margin || ([regexp {^(.*)/[^/]+$} $pin -> inst] && [dict exists $::clock_moved $inst])} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+set extra $::env(TOP_ECO_CLOCK_HOLD_EXTRA)
+set ends [hold_ends $margin $extra]
 for {set round 0} {$round < 4 && [dict size $ends]} {incr round} {
   set inserted 0
   dict for {pin slack} $ends {
@@ -591,7 +710,7 @@ for {set round 0} {$round < 4 && [dict size $ends]} {incr round} {
     incr inserted
   }
   if {$inserted == 0} break
-  set ends [short_endpoints $margin 100000]
+  set ends [hold_ends $margin $extra]
 }
 utl::info FLW 986 "ECO: $delays delay cells, [dict size $ends] endpoints still under $margin ps of hold slack"
 step_done "delay cells"
