@@ -105,8 +105,10 @@ step_done "timing before"
 # nets that they change get guides; opened only after them, it gave the
 # changed nets no guides at all (6,278 nets left open on run c). With it open,
 # a resized cell's pin no longer met the stored route of its net, and the
-# router stopped the repair (GRT-0703, run c). So the ECO only inserts cells,
-# and resizes none: the stock repair_design and repair_timing are not run.
+# router stopped the repair (GRT-0703, run c). So the ECO inserts cells and
+# resizes none: the stock repair_design and repair_timing are not run. The
+# only cells that it removes are the buffers of a chain from a slice output to
+# a port that one new buffer replaces (setup, below).
 remove_fillers
 set before [instance_state]
 global_route -start_incremental
