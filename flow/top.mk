@@ -121,6 +121,9 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_CLOCK_HOLD_EXTRA ?= 10
 TOP_ECO_SETUP_MARGIN ?= 3
 TOP_ECO_PORT_BUFFER ?= BUFx12f_ASAP7_75t_SL
+# the signed-off ECO ran on 7 threads beside another run; the router's result
+# is repeated exactly only at the same count
+TOP_ECO_THREADS ?= 7
 # incremental: changed nets and their neighbours' routed again; full: every
 # wire but the supply's
 TOP_ECO_ROUTE ?= full
@@ -128,7 +131,7 @@ $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)
 		top/eco.tcl top/legalize.tcl common/hold_endpoints.tcl))
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \
 		TOP_ECO_RESULTS=$(TOP_FINAL) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) \
 		TOP_ECO_SLEW_CELL=$(TOP_ECO_SLEW_CELL) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 		TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \

@@ -252,6 +252,18 @@ hold at the fast corner, and their DRC is the router's count.
      - -17.1 (FF, 49 endpoints)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` e4
+     - f644ea2, run e with the ECO of commit dfdcd76 (clock step,
+       incremental route)
+     - ECO, GDS
+     - 451.656 x 300.1
+     - 
+     - 
+     - -35.7 (sign-off, SS)
+     - -131 (8 endpoints)
+     - -3.7 (FF, 1 endpoint)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

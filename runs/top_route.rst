@@ -619,3 +619,38 @@ crosses the whole top row, where only the 12 um channel between slices takes
 a buffer; the two setup buffers that the ECO put halfway along wires moved
 it by 12 ps. ``history[29]`` lost hold behind its new clock buffer, whose
 net the ECO timed on a placement estimate.
+
+ECO on run e, third form (runs e6 to e9)
+----------------------------------------
+
+Run e4's two misses led to three changes (commits 157d8b5 and after):
+
+- A port fed from a slice output through buffers of one load each loses
+  that chain, and one BUFx12f beside the slice pin drives the port, over
+  the slice in its way, as ``u_slice0``'s own scan outputs are driven.
+  ``remove_buffers`` merged the nets under the open incremental global
+  route, which stopped on it::
+
+     [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+  so the chain is taken out in the database: the new buffer takes the port's
+  net, and the old buffers and their nets are destroyed.
+- The setup step looked up each hop's pin with escaped brackets, which
+  found no slice bus pin (``u_slice4/scan_out[2]``), so it had passed over
+  every slice output. The pin is now looked up as written as well.
+- Setup insertions on paths under 3 ps rather than 0, and 10 ps more hold
+  margin on registers whose clock the clock step moved.
+
+On run e the ECO now replaced ten such chains (``scan_out[42..47]`` from
+``u_slice4``, two of ``u_slice6`` and one of ``u_slice5``): 490 cells
+added, 20 removed, 4,274 nets to route again.
+
+Runs e6 and e7 (the second change not yet made) were lost: both were started
+from one shell, so stopping e7 by its process group stopped e6 as well. Run
+e8, the incremental route, stopped on a pin without an access point in its
+third pass, on the same pin as the ECO of commit 1f95818::
+
+   [ERROR DRT-1231] Pin u_sample_path.g_gain\[3\].u_gain.scaled\[12\]$_DFF_P_/SI does not have access point
+
+Its retry ran the same passes towards the same stop and was stopped. Run e9
+is the full route of the same edits (``TOP_ECO_ROUTE`` full, 7 threads).
