@@ -117,16 +117,17 @@ TOP_ECO_PORT_SKEW ?= 40
 TOP_ECO_PORT_TARGET ?= 30
 TOP_ECO_HOLD_MARGIN ?= 5
 # 10 ps more for registers whose clock the clock step moved; setup insertions
-# on paths under 3 ps
+# on failing paths only: with 3 ps (run e9) the insertions on the register
+# block's reset fanout read -80 ps after the route
 TOP_ECO_CLOCK_HOLD_EXTRA ?= 10
-TOP_ECO_SETUP_MARGIN ?= 3
+TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_PORT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # the signed-off ECO ran on 7 threads beside another run; the router's result
 # is repeated exactly only at the same count
 TOP_ECO_THREADS ?= 7
 # incremental: changed nets and their neighbours' routed again; full: every
 # wire but the supply's
-TOP_ECO_ROUTE ?= full
+TOP_ECO_ROUTE ?= incremental
 $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
 		top/eco.tcl top/legalize.tcl common/hold_endpoints.tcl))
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects

@@ -654,3 +654,17 @@ third pass, on the same pin as the ECO of commit 1f95818::
 
 Its retry ran the same passes towards the same stop and was stopped. Run e9
 is the full route of the same edits (``TOP_ECO_ROUTE`` full, 7 threads).
+
+Run e9 routed every wire again in 93 minutes on 7 threads (15,777 violations
+after the first pass, none after the seventh) and replaced the ten
+scan-output chains: the worst of them, ``scan_out[59]``, read -2.7 ps at SS
+on the flow's extraction, against -34 ps for ``scan_out[42]`` in run e4. It
+was not signed off, because the 3 ps setup margin had done harm elsewhere:
+the register block's reset fanout into the slices' offset gates
+(``register_reset_n`` to ``u_registers.g_slice[*].u_offset_gate.u_icg/ENA``,
+8 endpoints) read -80 ps at SS. These paths, under 3 ps but not failing
+before the ECO, took six of the step's halfway buffers each over two rounds
+(BUFx4f, 30 to 58 ps each, on wires of 15 to 20 ps), and the routed result
+was worse than the estimate. Hold read -7.1 ps at FF (10 endpoints:
+``history[29]`` and the ``tb_tow`` captures, whose clock the clock step had
+moved). The setup margin went back to 0 for run e10.

@@ -126,6 +126,12 @@ global_route -start_incremental
 source $::env(TOP_FLOW)/clock_branches.tcl
 set ::clock_moved {}
 
+# A database name as the timer writes it: the database escapes the brackets
+# in instance names (scaled\[12\]), the timer's names do not
+proc sta_name {name} {
+  return [string map {\\ {}} $name]
+}
+
 proc clock_pin_slew {pin} {
   return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
 }
@@ -154,7 +160,7 @@ proc clock_slew_step {limit buffer} {
     }
     set count [llength $sinks]
     foreach iterm $sinks {
-      dict set ::clock_moved [[$iterm getInst] getName] 1
+      dict set ::clock_moved [sta_name [[$iterm getInst] getName]] 1
     }
     set inst [clock_buffer eco_clk_slew $buffer [expr {$xs / $count}] [expr {$ys / $count}] $net $sinks]
     utl::info FLW 976 "ECO clock slew: [$inst getName] beside $count sinks of $name (driver $master)"
@@ -289,7 +295,7 @@ proc port_skew_step {clock limit target} {
     }
     $iterm disconnect
     $iterm connect $choice
-    dict set ::clock_moved [[$iterm getInst] getName] 1
+    dict set ::clock_moved [sta_name [[$iterm getInst] getName]] 1
     utl::info FLW 974 [format "ECO port skew: %s from %.1f to about %.1f ps after the mean, on %s" \
       [get_full_name $pin] [expr {$arrival - $mean}] [expr {$upstream - $mean}] [$choice getName]]
     incr moved
