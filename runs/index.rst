@@ -264,6 +264,29 @@ hold at the fast corner, and their DRC is the router's count.
      - -3.7 (FF, 1 endpoint)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` e9
+     - f644ea2, run e with the ECO of commit d2c928f (3 ps setup margin,
+       full route)
+     - ECO, GDS
+     - 451.656 x 300.1
+     - 
+     - 
+     - -80.3 (ECO's extraction, SS)
+     - -561 (9 endpoints)
+     - -7.1 (FF, 10 endpoints)
+     - 0
+     - 0 (router)
+   * - :doc:`top-route <top_route>` e10
+     - f644ea2, run e with the ECO of commit 05cfb17 (incremental route)
+     - ECO, GDS, sign-off
+     - 451.656 x 300.1
+     - 52,997 own (with taps)
+     - 6,213
+     - +1.8 (sign-off, SS)
+     - 0
+     - -3.8 (FF, 1 endpoint)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

@@ -668,3 +668,51 @@ before the ECO, took six of the step's halfway buffers each over two rounds
 was worse than the estimate. Hold read -7.1 ps at FF (10 endpoints:
 ``history[29]`` and the ``tb_tow`` captures, whose clock the clock step had
 moved). The setup margin went back to 0 for run e10.
+
+Run e10: the ECO with failing paths only
+----------------------------------------
+
+Run e10 is the ECO of commit 05cfb17 on run e: setup changes on failing
+paths only, as in run e4, the chain replacement and the pin lookup of run
+e9, and the extra hold margin behind moved clocks, which until then had
+reached no register: the database escapes the brackets of instance names
+(``history\[29\]``) and the timer does not, so the names never matched. It
+replaced nine scan-output chains (``scan_out[42..47]``, ``[53]``, ``[60]``,
+``[62]``), inserted one more setup buffer and 471 delay cells: 484 cells
+added, 18 removed, 4,115 nets routed again in 36 minutes on 7 threads, no
+router violation and no stop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reading
+     - setup, SS
+     - hold, FF
+   * - the ECO's extraction, before
+     - -57.8 ps (22 endpoints)
+     - -17.1 ps (49)
+   * - the ECO's extraction, after
+     - +1.8 ps
+     - -3.8 ps (1)
+   * - sign-off (``--only slack,electrical,clocks``)
+     - +1.8 ps, met
+     - -3.8 ps (1), ``history[47]`` to ``history[29]``
+
+Slew, capacitance, clock slew and port skew are met. The one miss is again
+``history[29]``, behind its new clock buffer, even with 15 ps of margin:
+the ECO times the new clock net on a placement estimate, and the routed net
+delays the capture more. A second pass of the same script on run e10's
+routed database (run e10p2) found no clock to mend and no setup failure, and
+put 27 delay cells in front of the endpoints under 5 ps of hold slack.
+
+Sign-off of run e10 (``runs/top_route/signoff_e10.txt``, recorded into
+``runs/signoff.csv``): ``SIGNOFF OPEN top: 28 passed; open: slack``. Setup
++1.8 ps at SS (``g_gain[2].u_gain.low_carry``), output setup +18.2 ps at
+``scan_out[61]``; hold +7.2 ps at SS, +5.3 ps at TT, -3.8 ps at FF on the
+one endpoint above; slew 310 ps worst against 320; clock slew 50.2 ps at TT;
+port skew 35.8 ps at SS (``u_dispatcher_reset/stage[0]``); static drop
+1.90% on VDD and 1.87% on VSS; 178.3 mW on the workload at TT; DRC and LVS
+pass. The top has 52,997 cells with taps and end caps, 6,213 um2, 26.7% of
+the free core and 5.2% SLVT (``make check-targets-top``), and all 72 chains
+shift clean (``make scan-shift-top``). Its routing picture is
+``runs/top_route/top_routed_e10.png``.

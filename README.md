@@ -19,29 +19,29 @@ across the carrier corridor, and the signal pins on the south edge.
 ## Targets and results
 
 Figures are from the runs named: the slice from the flow of commit 7618402,
-the top from the flow of commit ab33ad1 (run `top-route` d2) and its ECO
-stage of commit 2dc1f4d (`top-route` d2 + ECO), the placed top from commit
-d6e24a7 (run `top-place` e). The run table is in `runs/index.rst` and
-sign-off's figures in `runs/signoff.csv`. The RTL is frozen at commit
-f644ea2.
+the top from the flow of commit d6e24a7 (run `top-route` e, placed as run
+`top-place` e) with the ECO stage of commit 05cfb17 (run `top-route` e10).
+The run table is in `runs/index.rst` and sign-off's figures in
+`runs/signoff.csv`. The RTL is frozen at commit f644ea2.
 
 | target | specification | measured | run or check |
 |---|---|---|---|
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | `slice-route` e, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | `slice-route` e, sign-off `slack` |
-| main clock, top | 1.0 GHz | -43 ps setup at SS, 26 endpoints; placed: -3.0 ps | `top-route` d2 + ECO, sign-off `slack`; `top-place` e |
-| hold, top | met at the fast corner | met at SS, TT and FF (+1.9 ps) | `top-route` d2 + ECO, sign-off `slack` |
+| main clock, top | 1.0 GHz | +1.8 ps setup at SS, extracted; placed: -3.0 ps | `top-route` e10, sign-off `slack`; `top-place` e |
+| hold, top | met at the fast corner | -3.8 ps at FF on 1 of 12,847 endpoints; met at SS and TT | `top-route` e10, sign-off `slack` |
 | samples per visit | 2 to 4 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | sign-off `size`, `slice-route` e |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um; 51.1% base, 55.2% estimated with 8% more logic | `slice-route` e, `doc/floorplan.rst` |
 | top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels | `flow/top/config.mk` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | bench, `make check-latency` |
-| SLVT share | at most 25% | slice 8.9%, top 4.9% (run `top-route` d2 + ECO) | `make check-targets-slice`, `check-targets-top` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD, 0.22% VSS; top 1.90% VDD, 1.87% VSS | sign-off `ir`, `top-route` d2 + ECO |
-| clock slew | 60 ps at TT | slice 40.9 ps, top 87 ps (27 pins) | sign-off `clocks`, `top-route` d2 + ECO |
+| SLVT share | at most 25% | slice 8.9%, top 5.2% (run `top-route` e10) | `make check-targets-slice`, `check-targets-top` |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD, 0.22% VSS; top 1.90% VDD, 1.87% VSS | sign-off `ir`, `top-route` e10 |
+| clock slew | 60 ps at TT | slice 40.9 ps, top 50.2 ps | sign-off `clocks`, `top-route` e10 |
+| port skew, top | 50 ps from the mean at SS | 35.8 ps (`clk`), 6.4 ps (`s_axil_aclk`) | sign-off `clocks`, `top-route` e10 |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | sign-off `coverage` |
-| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains and 72 of 72 through the top shift clean (runs `slice-route` e and `top-route` d2 + ECO) | `make scan-shift-slice`, `scan-shift-top` |
+| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains and 72 of 72 through the top shift clean (runs `slice-route` e and `top-route` e10) | `make scan-shift-slice`, `scan-shift-top` |
 
 ## What is closed and what is open
 
@@ -56,38 +56,33 @@ wrote; the case is corrected and both case generators now refuse such a case.
 Closed as well: the top placed on its floorplan within 5% of the period
 (run `top-place` e, -3.0 ps at SS with ideal clocks, `runs/top_place.rst`),
 with its chains folded so that each ends next to its ports and a setup repair
-after detailed placement; and a working ECO stage on the routed top
+after detailed placement; and the scripted ECO stage on the routed top
 (`make top-eco`, `flow/top/eco.tcl`), whose results are the top's final ones.
 
 Open:
-- The top's sign-off. Run `top-route` d2 with its ECO is routed to GDS with
-  no router violations and signed off with `SIGNOFF OPEN top: 26 passed;
-  open: slack, clocks, electrical` (`runs/top_route.rst`,
-  `runs/top_route/signoff_d2eco.txt`). The ECO only inserts cells, so the
-  incremental global route stays valid: a buffer beside loads over 90% of the
-  slew limit, one insertion on each path that misses setup, and a delay cell
-  in front of each endpoint under 10 ps of hold slack. On run d2 it met hold
-  at every corner (from -41 ps at FF) and took setup from -71 ps to -43 ps
-  and the slew pins at SS from 14 to 4. Still open, each a row in
-  `signoff/pending`: setup -43 ps (26 endpoints, the register block's reset
-  fanout into its epoch registers, and `scan_out[42]` at -16 ps), 4 slew pins
-  at the inputs of slew buffers, clock slew 87 ps on 27 gated-leaf pins and
-  port skew 81 ps on the dispatcher's reset synchronizer, which the ECO does
-  not touch.
-- Run `top-route` e, with the tree cut to 60 um wires, a tree of its own for
-  the registers by the north edge and leaves evened out inside each branch,
-  routed clean and, read as the ECO reads it before its edits, had setup
-  -57.8 ps, hold -17.1 ps at FF and no slew pin, against -70.5 ps, -48.6 ps
-  and 14 for run d2 read the same way. Its ECO stopped
-  on pins without an access point (DRT-1231) beside the new cells, three
-  times in a row, and has no routed result yet; routing the nets of the
-  cells that abut new ones again did not prevent it. The leaf balance at the
-  tree stage works on placement estimates and left one leaf 156 ps after
-  another branch's on extraction (`runs/top_route.rst`).
-- Rebuild. The committed flow is run e's with the current ECO, so `make -k
-  signoff` from a clean checkout rebuilds run e, not the signed-off run d2
-  (flow of commit ab33ad1, ECO of commit 2dc1f4d), and its ECO stage stopped
-  on DRT-1231 in this session.
+- The top's sign-off, on one hold endpoint. Run `top-route` e10 (run e with
+  the ECO of commit 05cfb17) is routed to GDS with no router violation and
+  ends `SIGNOFF OPEN top: 28 passed; open: slack`
+  (`runs/top_route/signoff_e10.txt`). Setup is met at SS (+1.8 ps), hold at
+  SS and TT, and slew, capacitance, clock slew (50.2 ps at TT), port skew
+  (35.8 ps at SS), static drop, DRC and LVS pass. The one miss, in
+  `signoff/pending`: hold -3.8 ps at FF from `u_halfband1.history[47]` to
+  `history[29]`, whose clock the ECO's clock step put behind a buffer of its
+  own and timed on a placement estimate. The ECO, before its insertions,
+  gives clock sinks over 55 ps at SS a buffer of their own, moves port
+  registers over 40 ps after their clock's mean up their leaf, and replaces
+  each buffer chain from a slice output to a port with one buffer beside the
+  slice pin (`runs/top_route.rst`, runs e4 to e10).
+- The ECO's incremental route stopped on a pin without an access point
+  (DRT-1231) in four of its runs (the ECOs of commits 33c200a to 1f95818 on
+  run e, run e8, and a second pass on run e10), each time on a scan pin of a
+  flop in the gain stages; routing the named net again never got past it.
+  The full route of every wire (`TOP_ECO_ROUTE=full`, run e9, 93 minutes)
+  had no such stop. Run e10's incremental route had none.
+- Rebuild. `make -k signoff` from a clean checkout runs the committed flow,
+  which is run e's with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run).
+  The route of run e took 8 threads (`TOP_THREADS`). A rebuild is expected
+  to repeat run e10, and has not been tried.
 - Flat timing across the hierarchy (`make flat-timing`) annotates all
   279,964 nets of both netlists and fails on run d2 with its ECO: setup
   -46.4 ps at SS (190 endpoints, the top's own misses) and hold -3.6 ps at
@@ -112,7 +107,7 @@ Verilog, KLayout, Python 3 with NumPy and pytest.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels, the four-state run, the slice through placement with its floorplan check, and `signoff run --early` on every level |
 | `make -k signoff` | rebuilds both levels from the checkout to GDS, runs `signoff run` on each, then the own checks and their failing cases |
-| `make top-eco` | the ECO stage on the routed top (slew, setup and hold insertions, then detailed routing of the changed nets); its results are the top's final ones |
+| `make top-eco` | the ECO stage on the routed top (clock sinks and port registers, slew, setup and hold, then detailed routing of the changed nets); its results are the top's final ones |
 | `make handoff` | hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make own-checks`, `make own-checks-bad` | Vt mix, utilization, latency, flat timing and scan shift on the final databases, and each check on its planted fault |
 | `make cases` | regenerates the testbench cases from the model |
