@@ -890,9 +890,8 @@ step_done "global route"
 
 # Detailed route
 #
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch. The wires of those nets are destroyed too, and
-# the route runs again from its first pass.
+# The incremental route can stop on a pin without an access point (DRT-1231)
+# on a net that the ECO did not touch. It then falls back to the full route.
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args OR_K -or_k 1
@@ -913,22 +912,24 @@ proc route_eco {route_args} {
     if {!$failed} {
       return
     }
-    set names {}
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
-      if {[regexp {^PIN/(.*)$} $pin -> port]} {
-        set net [[$block findBTerm $port] getNet]
-      } else {
-        regexp {^(.*)/([^/]+)$} $pin -> inst term
-        set net [[[$block findInst $inst] findITerm $term] getNet]
-      }
-      lappend names [$net getName]
-    }
-    if {$attempt == 3 || ![llength $names]} {
+    if {$attempt == 2 || ![string match *DRT-1231* $text]} {
       error $message
     }
-    set names [lsort -unique $names]
-    utl::warn FLW 990 "ECO: DRT-1231 on [llength $names] nets ([join [lrange $names 0 9] {, }]), routed again"
-    destroy_wires $names
+    # Routing the named net again never got past the stop (four runs on
+    # run e and e10), and the full route never stopped (run e9): every wire
+    # but the supply's is destroyed, the clock nets' rules go back on, and
+    # the route starts again.
+    set count 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+    dict for {net rule} $::rules {
+      $net setNonDefaultRule $rule
+    }
+    utl::warn FLW 990 "ECO: DRT-1231 in the incremental route, every wire routed again ($count destroyed)"
   }
 }
 
