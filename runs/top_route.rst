@@ -716,3 +716,16 @@ pass. The top has 52,997 cells with taps and end caps, 6,213 um2, 26.7% of
 the free core and 5.2% SLVT (``make check-targets-top``), and all 72 chains
 shift clean (``make scan-shift-top``). Its routing picture is
 ``runs/top_route/top_routed_e10.png``.
+
+Run e10p2, the second pass, failed. Its incremental route stopped in its
+first pass on a scan enable in the gain stages::
+
+   [ERROR DRT-1231] Pin u_sample_path.g_gain\[2\].u_gain.gain_b_late\[7\]$_DFF_P_/SE does not have access point
+
+and its retry, with that net's wires destroyed, fell from 1,278 violations
+to 249 by the fifth pass and stayed at 249 through the 64th, so it was
+stopped. That is the fourth time that routing the named net again did not
+get past the stop; the committed ECO (commit 2544349) now falls back to the
+full route of every wire instead, which has not been run. The make rule for
+a second pass was written and is not committed, since the pass has no
+routed result.
