@@ -448,6 +448,42 @@ through the slice pins miss hold at FF by 3.6 ps (from 11.4); the setup
 misses are the top's own, as sign-off finds them, and the flat view counts
 more endpoints behind them (190).
 
+Run ``top-route`` e10
+---------------------
+
+The same checks on run e10 (run e with its ECO), the final top, with the
+chain order of run e:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - Vt mix and utilization, top
+     - pass: 5.2% SLVT of 52,997 cells, 26.7%
+   * - scan shift, top
+     - pass: 72 of 72 chains, lengths 97 to 877, 1,882 cycles
+   * - flat timing
+     - fail: 1 of 6 sessions clean (all nets annotated)
+
+::
+
+   func  slow     setup -54.6 (13)     hold +7.2          slice pins: setup -7.8, hold +21.4
+   func  typical  setup +75.0          hold -0.9 (4)      slice pins: setup +100.0, hold +4.0
+   func  fast     setup +113.9         hold -8.5 (149)    slice pins: setup +150.5, hold -8.4
+   shift slow     setup +2395.4        hold +7.2
+   shift typical  setup +2545.8        hold -0.9 (4)
+   shift fast     setup +2613.9        hold -8.5 (149)
+
+Sign-off, which times the slices by their Liberty views, meets setup on run
+e10; the flat view misses it at 13 endpoints, all from ports or the reset
+register into the ingress and the register block (``s_axis_scn_tdata[47]``
+to ``u_ingress.head[133]``, ``scan_in[0]`` to ``u_axil.access_wdata[19]``,
+``u_reset.rst_q`` to ``u_axil.u_request_gate``), and through the slice pins
+by 7.8 ps. At FF the paths through the slice pins miss hold by 8.4 ps
+(3.6 ps on run d2 with its ECO). The cause of the port misses, which
+sign-off does not see, was not traced in this session.
+
 Not run yet
 -----------
 

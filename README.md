@@ -84,10 +84,12 @@ Open:
   The route of run e took 8 threads (`TOP_THREADS`). A rebuild is expected
   to repeat run e10, and has not been tried.
 - Flat timing across the hierarchy (`make flat-timing`) annotates all
-  279,964 nets of both netlists and fails on run d2 with its ECO: setup
-  -46.4 ps at SS (190 endpoints, the top's own misses) and hold -3.6 ps at
-  FF on paths through the slice pins, where the routed slices' registers see
-  the clock after the top's (`runs/own_checks.rst`).
+  275,910 nets of both netlists and fails on run e10: setup -54.6 ps at SS
+  on 13 paths from ports and the reset register into the ingress and the
+  register block, which sign-off meets with the slices' Liberty views (the
+  cause was not traced), -7.8 ps through the slice pins, and hold -8.5 ps at
+  FF on 149 endpoints, -8.4 ps through the slice pins
+  (`runs/own_checks.rst`).
 - The slice's placement stamp covers `flow/common/scan_stitch.tcl`, which
   gained the top's chain fold, so a make of the slice in an old build folder
   places it again. With `SCAN_FOLD` unset, as for the slice, the stitch takes
