@@ -481,8 +481,20 @@ register into the ingress and the register block (``s_axis_scn_tdata[47]``
 to ``u_ingress.head[133]``, ``scan_in[0]`` to ``u_axil.access_wdata[19]``,
 ``u_reset.rst_q`` to ``u_axil.u_request_gate``), and through the slice pins
 by 7.8 ps. At FF the paths through the slice pins miss hold by 8.4 ps
-(3.6 ps on run d2 with its ECO). The cause of the port misses, which
-sign-off does not see, was not traced in this session.
+(3.6 ps on run d2 with its ECO).
+
+The port misses come from the port budgets' reference, not from the paths.
+The constraints put each budget on the register nearest the mean clock
+arrival (``at_mean_arrival``), and in the flat netlist that mean takes in
+the slices' 34,456 registers (509 to 656 ps at SS) beside the top's 6,134
+(436 to 624 ps). The reference moves to
+``u_slice2/...center_first[1]`` at 612 ps, against a mean of 497 ps over
+the top's port registers in sign-off, so every input arrives about 115 ps
+later than sign-off times it: ``s_axis_scn_tdata[47]`` has its 450 ps at
+1,062 ps, and the path to ``u_ingress.head[133]`` misses by 54.6 ps. The
+flat check thus reads the block's budgets against a different mean than
+sign-off, a weakness of the check that is not mended; its slice-pin figures
+do not depend on the port budgets.
 
 Not run yet
 -----------

@@ -86,10 +86,12 @@ Open:
 - Flat timing across the hierarchy (`make flat-timing`) annotates all
   275,910 nets of both netlists and fails on run e10: setup -54.6 ps at SS
   on 13 paths from ports and the reset register into the ingress and the
-  register block, which sign-off meets with the slices' Liberty views (the
-  cause was not traced), -7.8 ps through the slice pins, and hold -8.5 ps at
-  FF on 149 endpoints, -8.4 ps through the slice pins
-  (`runs/own_checks.rst`).
+  register block, -7.8 ps through the slice pins, and hold -8.5 ps at FF on
+  149 endpoints, -8.4 ps through the slice pins (`runs/own_checks.rst`).
+  The port misses are the check's own: in the flat netlist the constraints'
+  mean clock arrival takes in the slices' registers, so the port budgets
+  count from 612 ps at SS instead of sign-off's 497 ps. The slice-pin
+  misses stand.
 - The slice's placement stamp covers `flow/common/scan_stitch.tcl`, which
   gained the top's chain fold, so a make of the slice in an old build folder
   places it again. With `SCAN_FOLD` unset, as for the slice, the stitch takes
