@@ -493,8 +493,11 @@ the top's port registers in sign-off, so every input arrives about 115 ps
 later than sign-off times it: ``s_axis_scn_tdata[47]`` has its 450 ps at
 1,062 ps, and the path to ``u_ingress.head[133]`` misses by 54.6 ps. The
 flat check thus reads the block's budgets against a different mean than
-sign-off, a weakness of the check that is not mended; its slice-pin figures
-do not depend on the port budgets.
+sign-off, a weakness of the check that is not mended. Its slice-pin
+figures include paths from the scan inputs into the slices
+(``scan_in[63]`` to ``u_slice6/u_code.state_s3[58]`` heads the hold list at
+FF), which the same reference moves; they were not separated from the
+register-to-register paths.
 
 Not run yet
 -----------

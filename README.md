@@ -91,7 +91,7 @@ Open:
   The port misses are the check's own: in the flat netlist the constraints'
   mean clock arrival takes in the slices' registers, so the port budgets
   count from 612 ps at SS instead of sign-off's 497 ps. The slice-pin
-  misses stand.
+  figures include paths from the scan inputs and were not separated.
 - The slice's placement stamp covers `flow/common/scan_stitch.tcl`, which
   gained the top's chain fold, so a make of the slice in an old build folder
   places it again. With `SCAN_FOLD` unset, as for the slice, the stitch takes
