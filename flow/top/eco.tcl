@@ -181,59 +181,49 @@ proc is_logic {inst} {
   set master [$inst getMaster]
   return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|ICG)} [$master getName]]}]
 }
-proc port_registers {} {
-  set block [ord::get_db_block]
-  set found {}
+# Registers reached from nets through logic: forward from a net's loads to
+# the outputs of their cells (from 1), or back from its driver to the
+# inputs of its cell (from 0), clock and supply nets aside
+proc trace_registers {nets forward found} {
   set seen {}
-  set forward {}
-  set backward {}
-  foreach bterm [$block getBTerms] {
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {[dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {[expr {$forward ? [$iterm isInputSignal] : [$iterm isOutputSignal]}] == 0} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        dict set found [$inst getName] $inst
+      } elseif {[is_logic $inst]} {
+        foreach next [$inst getITerms] {
+          set other [$next getNet]
+          if {[expr {$forward ? [$next isOutputSignal] : [$next isInputSignal]}] && $other ne "NULL"
+              && [$other getSigType] ni {POWER GROUND CLOCK}} {
+            lappend nets $other
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_registers {} {
+  set inputs {}
+  set outputs {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] eq "scan_en"} continue
     if {[$bterm getIoType] eq "INPUT"} {
-      lappend forward $net
+      lappend inputs $net
     } else {
-      lappend backward $net
+      lappend outputs $net
     }
   }
-  while {[llength $forward]} {
-    set net [lindex $forward end]
-    set forward [lrange $forward 0 end-1]
-    if {[dict exists $seen f$net]} continue
-    dict set seen f$net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        dict set found [$inst getName] $inst
-      } elseif {[is_logic $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend forward [$out getNet]
-          }
-        }
-      }
-    }
-  }
-  while {[llength $backward]} {
-    set net [lindex $backward end]
-    set backward [lrange $backward 0 end-1]
-    if {[dict exists $seen b$net]} continue
-    dict set seen b$net 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      if {[is_register $inst]} {
-        dict set found [$inst getName] $inst
-      } elseif {[is_logic $inst]} {
-        foreach in [$inst getITerms] {
-          if {[$in isInputSignal] && [$in getNet] ne "NULL" && [[$in getNet] getSigType] ni {POWER GROUND CLOCK}} {
-            lappend backward [$in getNet]
-          }
-        }
-      }
-    }
-  }
+  set found [trace_registers $inputs 1 {}]
+  set found [trace_registers $outputs 0 $found]
   return [dict values $found]
 }
 
