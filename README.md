@@ -78,11 +78,14 @@ Open:
   run e, run e8, and a second pass on run e10), each time on a scan pin of a
   flop in the gain stages; routing the named net again never got past it.
   The full route of every wire (`TOP_ECO_ROUTE=full`, run e9, 93 minutes)
-  had no such stop. Run e10's incremental route had none.
-- Rebuild. `make -k signoff` from a clean checkout runs the committed flow,
-  which is run e's with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run).
-  The route of run e took 8 threads (`TOP_THREADS`). A rebuild is expected
-  to repeat run e10, and has not been tried.
+  had no such stop. Run e10's incremental route had none. The committed ECO
+  now falls back to the full route on this stop; the fallback has not run.
+- Rebuild. `make -k signoff` from a clean checkout runs the committed flow:
+  run e's, with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run) and two
+  later changes to it, the fallback above, which run e10 did not reach, and
+  one tracing procedure for the port registers, which finds the same 660
+  and 96 on run e. The route of run e took 8 threads (`TOP_THREADS`). A
+  rebuild is expected to repeat run e10, and has not been tried.
 - Flat timing across the hierarchy (`make flat-timing`) annotates all
   275,910 nets of both netlists and fails on run e10: setup -54.6 ps at SS
   on 13 paths from ports and the reset register into the ingress and the
