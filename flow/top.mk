@@ -125,6 +125,8 @@ TOP_ECO_PORT_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # the signed-off ECO ran on 7 threads beside another run; the router's result
 # is repeated exactly only at the same count
 TOP_ECO_THREADS ?= 7
+# sites kept free beside each new cell
+TOP_ECO_PADDING ?= 0
 # incremental: changed nets and their neighbours' routed again; full: every
 # wire but the supply's
 TOP_ECO_ROUTE ?= incremental
@@ -139,7 +141,7 @@ $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)
 		TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_PORT_TARGET=$(TOP_ECO_PORT_TARGET) \
 		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) \
 		TOP_ECO_CLOCK_HOLD_EXTRA=$(TOP_ECO_CLOCK_HOLD_EXTRA) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		TOP_ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) > /dev/null
+		TOP_ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) TOP_ECO_PADDING=$(TOP_ECO_PADDING) > /dev/null
 	test -s $@
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_1_fill.odb $(TOP_STAMPS)/final

@@ -729,3 +729,14 @@ get past the stop; the committed ECO (commit 2544349) now falls back to the
 full route of every wire instead, which has not been run. The make rule for
 a second pass was written and is not committed, since the pass has no
 routed result.
+
+Run e10p3 repeated the second pass with one site kept free at both sides
+of each new cell during legalization (``TOP_ECO_PADDING=1``, 14 threads).
+Its incremental route stopped on the same pin in its first pass::
+
+   [ERROR DRT-1231] Pin u_sample_path.g_gain\[2\].u_gain.gain_b_late\[7\]$_DFF_P_/SE does not have access point
+
+so the stop does not come from new cells abutting that flop. The fallback
+destroyed all 41,137 wires and started the full route, which was still in
+its first pass when this session's work landed, and was stopped with it.
+Neither second pass has a routed result; run e10 stays the signed-off top.

@@ -722,7 +722,26 @@ foreach object $held {
 }
 
 # Legalization of the new and resized cells alone, clock cells kept in place
+# With TOP_ECO_PADDING sites kept free at both sides of each new cell, as
+# in the slice's ECO, so that no neighbour's pin loses its access point
+# (DRT-1231). On run e10's second pass the route stopped on the same scan
+# enable in the gain stages with one site as without it (runs e10p2, e10p3),
+# so the default is none.
+set padded {}
+if {$::env(TOP_ECO_PADDING) > 0} {
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend padded [$inst getName]
+    }
+  }
+}
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left $::env(TOP_ECO_PADDING) -right $::env(TOP_ECO_PADDING)
+}
 set free [legalize_changed $before $clock_cells]
+if {[llength $padded]} {
+  set_placement_padding -instances [get_cells $padded] -left 0 -right 0
+}
 check_placement -verbose
 global_connect
 step_done "legalization"

@@ -78,8 +78,11 @@ Open:
   run e, run e8, and a second pass on run e10), each time on a scan pin of a
   flop in the gain stages; routing the named net again never got past it.
   The full route of every wire (`TOP_ECO_ROUTE=full`, run e9, 93 minutes)
-  had no such stop. Run e10's incremental route had none. The committed ECO
-  now falls back to the full route on this stop; the fallback has not run.
+  had no such stop. Run e10's incremental route had none; a second pass on
+  run e10 stopped on the same pin with and without a free site beside each
+  new cell. The committed ECO now falls back to the full route on this
+  stop; the fallback started on that second pass (run e10p3) and was
+  stopped unfinished when this work landed.
 - Rebuild. `make -k signoff` from a clean checkout runs the committed flow:
   run e's, with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run) and two
   later changes to it, the fallback above, which run e10 did not reach, and
