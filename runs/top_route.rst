@@ -737,6 +737,6 @@ Its incremental route stopped on the same pin in its first pass::
    [ERROR DRT-1231] Pin u_sample_path.g_gain\[2\].u_gain.gain_b_late\[7\]$_DFF_P_/SE does not have access point
 
 so the stop does not come from new cells abutting that flop. The fallback
-destroyed all 41,137 wires and started the full route, which was still in
-its first pass when this session's work landed, and was stopped with it.
+destroyed all 41,137 wires and started the full route, which was stopped
+unfinished for want of time.
 Neither second pass has a routed result; run e10 stays the signed-off top.

@@ -82,7 +82,7 @@ Open:
   run e10 stopped on the same pin with and without a free site beside each
   new cell. The committed ECO now falls back to the full route on this
   stop; the fallback started on that second pass (run e10p3) and was
-  stopped unfinished when this work landed.
+  stopped unfinished for want of time.
 - Rebuild. `make -k signoff` from a clean checkout runs the committed flow:
   run e's, with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run) and two
   later changes to it, the fallback above, which run e10 did not reach, and
