@@ -287,6 +287,40 @@ hold at the fast corner, and their DRC is the router's count.
      - -3.8 (FF, 1 endpoint)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` e8
+     - f644ea2, run e with the ECO of commit 157d8b5 (chain replacement,
+       incremental route)
+     - ECO; route stopped (DRT-1231)
+     - 451.656 x 300.1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - :doc:`top-route <top_route>` e10p2
+     - f644ea2, a second ECO pass on run e10 (commit 05cfb17)
+     - ECO; route stopped (DRT-1231), retry left 249 violations
+     - 451.656 x 300.1
+     - 
+     - 
+     - +1.8 (before the pass)
+     - 0
+     - -3.8 (FF, before the pass)
+     - 0
+     - 249 (router)
+   * - :doc:`top-route <top_route>` e10p3
+     - f644ea2, the second pass with one free site beside new cells
+     - ECO; DRT-1231, full route stopped unfinished
+     - 451.656 x 300.1
+     - 
+     - 
+     - +1.8 (before the pass)
+     - 0
+     - -3.8 (FF, before the pass)
+     - 0
+     - 
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.
