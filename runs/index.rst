@@ -312,7 +312,7 @@ hold at the fast corner, and their DRC is the router's count.
      - 249 (router)
    * - :doc:`top-route <top_route>` e10p3
      - f644ea2, the second pass with one free site beside new cells
-     - ECO; DRT-1231, full route stopped unfinished
+     - ECO; DRT-1231, then the full route left 249 violations
      - 451.656 x 300.1
      - 
      - 
@@ -320,7 +320,7 @@ hold at the fast corner, and their DRC is the router's count.
      - 0
      - -3.8 (FF, before the pass)
      - 0
-     - 
+     - 249 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

@@ -737,6 +737,12 @@ Its incremental route stopped on the same pin in its first pass::
    [ERROR DRT-1231] Pin u_sample_path.g_gain\[2\].u_gain.gain_b_late\[7\]$_DFF_P_/SE does not have access point
 
 so the stop does not come from new cells abutting that flop. The fallback
-destroyed all 41,137 wires and started the full route, which was stopped
-unfinished for want of time.
-Neither second pass has a routed result; run e10 stays the signed-off top.
+destroyed all 41,137 wires and routed them again in 31 minutes on 14
+threads: 13,982 violations after the first pass, 250 after the sixth, and
+249 after the 64th, as in run e10p2's retry. Of the 249 (109 shorts, 96
+end-of-line keep-outs, 24 metal spacings, 20 others), 106 lie within 10 um
+of the west edge between y = 110 and 210 um, where the scenario and time-base
+ports enter; the first pass on run e and run e9's full route cleared the
+same area. The pass was stopped before its timing was read, and the cells
+that it placed there were not traced. Neither second pass has a routed
+result; run e10 stays the signed-off top.

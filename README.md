@@ -81,8 +81,10 @@ Open:
   had no such stop. Run e10's incremental route had none; a second pass on
   run e10 stopped on the same pin with and without a free site beside each
   new cell. The committed ECO now falls back to the full route on this
-  stop; the fallback started on that second pass (run e10p3) and was
-  stopped unfinished for want of time.
+  stop. On that second pass (run e10p3) the fallback's full route, like
+  the retry before it, ended with 249 violations, most of them within 10 um
+  of the west edge where the scenario and time-base ports enter, so the
+  second pass has no usable result; the cause was not traced.
 - Rebuild. `make -k signoff` from a clean checkout runs the committed flow:
   run e's, with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run) and two
   later changes to it, the fallback above, which run e10 did not reach, and
