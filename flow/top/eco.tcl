@@ -924,8 +924,8 @@ proc route_eco {route_args} {
     if {$attempt == 2 || ![string match *DRT-1231* $text]} {
       error $message
     }
-    # Routing the named net again never got past the stop (four runs on
-    # run e and e10), and the full route never stopped (run e9): every wire
+    # Routing the named net again never got past the stop (runs on run e
+    # and e10), and the full route never stopped (run e9): every wire
     # but the supply's is destroyed, the clock nets' rules go back on, and
     # the route starts again.
     set count 0
