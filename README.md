@@ -76,8 +76,8 @@ Open:
 - The ECO's incremental route stopped on a pin without an access point
   (DRT-1231) in six of its runs (three ECOs of commits 33c200a to 1f95818
   on run e, run e8, and both second passes on run e10), each time on a scan
-  pin of a
-  flop in the gain stages; routing the named net again never got past it.
+  pin of a flop in the gain stages; routing the named net again never got
+  past it.
   The full route of every wire (`TOP_ECO_ROUTE=full`, run e9, 93 minutes)
   had no such stop. Run e10's incremental route had none; a second pass on
   run e10 stopped on the same pin with and without a free site beside each
