@@ -122,26 +122,24 @@ TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_CLOCK_HOLD_EXTRA ?= 10
 TOP_ECO_SETUP_MARGIN ?= 0
 TOP_ECO_PORT_BUFFER ?= BUFx12f_ASAP7_75t_SL
-# the signed-off ECO ran on 7 threads beside another run; the router's result
-# is repeated exactly only at the same count
+# the signed-off ECO ran on 7 threads; the router's result is repeated
+# exactly only at the same count
 TOP_ECO_THREADS ?= 7
 # sites kept free beside each new cell
 TOP_ECO_PADDING ?= 0
 # incremental: changed nets and their neighbours' routed again; full: every
 # wire but the supply's
 TOP_ECO_ROUTE ?= incremental
+TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_CLOCK_SLEW \
+	TOP_ECO_CLOCK_BUFFER TOP_ECO_PORT_SKEW TOP_ECO_PORT_TARGET TOP_ECO_HOLD_MARGIN \
+	TOP_ECO_CLOCK_HOLD_EXTRA TOP_ECO_SETUP_MARGIN TOP_ECO_PORT_BUFFER TOP_ECO_PADDING TOP_ECO_ROUTE
+# The stamp takes in this file too, for the settings above.
 $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
-		top/eco.tcl top/legalize.tcl common/hold_endpoints.tcl))
+		top.mk top/eco.tcl top/legalize.tcl common/hold_endpoints.tcl))
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \
-		TOP_ECO_RESULTS=$(TOP_FINAL) TOP_ECO_DELAY_CELL=$(TOP_ECO_DELAY_CELL) \
-		TOP_ECO_SLEW_CELL=$(TOP_ECO_SLEW_CELL) TOP_ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
-		TOP_ECO_CLOCK_SLEW=$(TOP_ECO_CLOCK_SLEW) TOP_ECO_CLOCK_BUFFER=$(TOP_ECO_CLOCK_BUFFER) \
-		TOP_ECO_PORT_SKEW=$(TOP_ECO_PORT_SKEW) TOP_ECO_PORT_TARGET=$(TOP_ECO_PORT_TARGET) \
-		TOP_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) TOP_ECO_ROUTE=$(TOP_ECO_ROUTE) \
-		TOP_ECO_CLOCK_HOLD_EXTRA=$(TOP_ECO_CLOCK_HOLD_EXTRA) TOP_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-		TOP_ECO_PORT_BUFFER=$(TOP_ECO_PORT_BUFFER) TOP_ECO_PADDING=$(TOP_ECO_PADDING) > /dev/null
+		TOP_ECO_RESULTS=$(TOP_FINAL) $(foreach name,$(TOP_ECO_SETTINGS),$(name)=$($(name))) > /dev/null
 	test -s $@
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_1_fill.odb $(TOP_STAMPS)/final

@@ -246,13 +246,17 @@ set ::port_register_list [port_registers]
 # its leaf, through plain buffers only, to the first net whose arrival is
 # within target ps of the mean. One before the mean by more than limit is
 # reported.
-proc port_skew_step {clock limit target} {
-  set pins [port_clock_pins $clock]
+proc port_mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
   }
-  set mean [expr {$total / [llength $pins]}]
+  return [expr {$total / [llength $pins]}]
+}
+
+proc port_skew_step {clock limit target} {
+  set pins [port_clock_pins $clock]
+  set mean [port_mean_arrival $pins]
   utl::info FLW 977 [format "ECO port skew: %d port registers of %s, mean clock arrival %.1f ps" [llength $pins] $clock $mean]
   set moved 0
   foreach pin $pins {
@@ -304,7 +308,7 @@ foreach clock {clk s_axil_aclk} {
   foreach pin $pins {
     lappend arrivals [get_property $pin arrival_max_rise]
   }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set mean [port_mean_arrival $pins]
   utl::info FLW 968 [format "ECO port skew after: %s, mean %.1f ps, from %.1f to %+.1f ps about it" $clock $mean \
     [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
 }
@@ -364,7 +368,6 @@ proc clock_signature {} {
 }
 set clock_before [clock_signature]
 utl::info FLW 984 "ECO: [llength $clock_nets] clock nets and [llength $clock_cells] clock cells held"
-
 
 # Slew: a buffer beside the loads of each net with a pin over the limit at any
 # corner, less TOP_ECO_SLEW_MARGIN percent. For a load, the net's loads over
@@ -483,9 +486,10 @@ step_done "slew buffers"
 
 # Setup: on the worst path into each endpoint under TOP_ECO_SETUP_MARGIN ps
 # of setup slack at the slow corner, one change. A port fed from a slice
-# output through buffers gets one buffer beside the slice pin instead. A slice
-# output over 8 fF gets a buffer beside it. Otherwise, where a wire on the path adds over
-# 15 ps, a buffer halfway along it drives the path's load alone. Otherwise, where a driver on
+# output through buffers gets one buffer beside the slice pin instead. A
+# slice output over 8 fF gets a buffer beside it. Otherwise, where a wire on
+# the path adds over 15 ps, a buffer halfway along it drives the path's load
+# alone. Otherwise, where a driver on
 # the path carries over 10 fF and four loads, its other loads go behind a
 # buffer at their centre, so that the path's load sees less. In run top-route
 # e the worst paths were a slice's scan output into 21 fF of wire and a reset
@@ -870,16 +874,19 @@ utl::info FLW 997 "ECO: $neighbours nets of cells beside [llength $changed_cells
 # first detailed route and in the slice's ECO. On run e the incremental route
 # stopped three times on pins without an access point (DRT-1231), one of them
 # on a cell that abuts no new one.
-set full_route [expr {$::env(TOP_ECO_ROUTE) eq "full"}]
-if {$full_route} {
+proc destroy_all_wires {} {
   set count 0
-  foreach net [$block getNets] {
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr count
     }
   }
-  utl::info FLW 970 "ECO: full route, $count more wires destroyed"
+  return $count
+}
+set full_route [expr {$::env(TOP_ECO_ROUTE) eq "full"}]
+if {$full_route} {
+  utl::info FLW 970 "ECO: full route, [destroy_all_wires] more wires destroyed"
 } elseif {$::env(TOP_ECO_ROUTE) ne "incremental"} {
   utl::error FLW 969 "ECO: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not incremental or full"
 }
@@ -913,7 +920,6 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -drc_report_iter_step 5
 
 proc route_eco {route_args} {
-  set block [ord::get_db_block]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_args} message]
@@ -924,17 +930,11 @@ proc route_eco {route_args} {
     if {$attempt == 2 || ![string match *DRT-1231* $text]} {
       error $message
     }
-    # Routing the named net again never got past the stop (runs on run e
-    # and e10), and the full route never stopped (run e9): every wire
-    # but the supply's is destroyed, the clock nets' rules go back on, and
-    # the route starts again.
-    set count 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
+    # Routing the named net again never got past the stop (the runs on run
+    # e and on run e10), and the full route passed it (runs e9 and e10p3):
+    # every wire but the supply's is destroyed, the clock nets' rules go back
+    # on, and the route starts again.
+    set count [destroy_all_wires]
     dict for {net rule} $::rules {
       $net setNonDefaultRule $rule
     }

@@ -87,11 +87,13 @@ Open:
   of the west edge where the scenario and time-base ports enter, so the
   second pass has no usable result; the cause was not traced.
 - Rebuild. `make -k signoff` from a clean checkout runs the committed flow:
-  run e's, with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run) and two
-  later changes to it, the fallback above, which run e10 did not reach, and
-  one tracing procedure for the port registers, which finds the same 660
-  and 96 on run e. The route of run e took 8 threads (`TOP_THREADS`). A
-  rebuild is expected to repeat run e10, and has not been tried.
+  run e's, with the ECO of run e10 (`TOP_ECO_THREADS=7`, as run) and later
+  changes to it that run e10 did not reach or that keep its results: the
+  fallback above, free sites beside new cells (off by default), one tracing
+  procedure for the port registers (the same 660 and 96 on run e), and
+  shared procedures for the port registers' mean arrival and for destroying
+  wires. The route of run e took 8 threads (`TOP_THREADS`). A rebuild is
+  expected to repeat run e10, and has not been tried.
 - Flat timing across the hierarchy (`make flat-timing`) annotates all
   275,910 nets of both netlists and fails on run e10: setup -54.6 ps at SS
   on 13 paths from ports and the reset register into the ingress and the
