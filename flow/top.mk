@@ -115,7 +115,7 @@ TOP_ECO_THREADS ?= 7
 TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN
 # The stamp takes in this file too, for the settings above.
 $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
-		top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl common/hold_endpoints.tcl))
+		top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))
 	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
 	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \

@@ -13,7 +13,6 @@ set block [ord::get_db_block]
 set out $::env(TOP_ECO_RESULTS)
 set margin $::env(TOP_ECO_HOLD_MARGIN)
 
-source $::env(TOP_ROOT)/flow/common/hold_endpoints.tcl
 source $::env(TOP_FLOW)/legalize.tcl
 source $::env(TOP_FLOW)/clock_branches.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
@@ -22,8 +21,9 @@ set ::step_start [clock seconds]
 # Parasitics and timing before
 read_extracted $::env(RESULTS_DIR)/6_final.odb $::env(OBJECTS_DIR)/eco_before.spef
 step_done "extraction"
+set ::port_shift [port_shifts]
 set violations [report_figures before]
-set short [dict size [short_endpoints $margin 100000]]
+set short [dict size [port_short_endpoints $margin 100000]]
 utl::info FLW 981 "ECO: $violations setup failures and slew, capacitance or fanout violations, $short endpoints under $margin ps of hold slack"
 step_done "timing before"
 
@@ -61,15 +61,17 @@ step_done "slew buffers"
 set ::setup_count 0
 set slow [lindex [sta::scenes] 0]
 set first {}
-for {set round 0} {$round < 2} {incr round} {
+for {set ::setup_round 0} {$::setup_round < 2} {incr ::setup_round} {
   # names first: an edit frees the paths that the search returned
   set ends {}
   set found 0
-  foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max $::env(TOP_ECO_SETUP_MARGIN) \
-                  -group_path_count 200 -endpoint_path_count 1] {
-    incr found
+  foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max [expr {$::env(TOP_ECO_SETUP_MARGIN) + [port_span]}] \
+                  -group_path_count 200 -endpoint_path_count 4] {
+    if {[port_slack $path max $slow] >= $::env(TOP_ECO_SETUP_MARGIN)} continue
     set endpoint [get_full_name [get_property $path endpoint]]
-    if {$round == 0} {
+    if {$endpoint in $ends} continue
+    incr found
+    if {$::setup_round == 0} {
       dict set first $endpoint 1
     }
     if {[dict exists $first $endpoint]} {
@@ -80,7 +82,7 @@ for {set round 0} {$round < 2} {incr round} {
   foreach endpoint $ends {
     incr fixed [setup_fix [sta_pin $endpoint] $slew_cell]
   }
-  utl::info FLW 965 "ECO setup: round $round, $found endpoints under the margin, $fixed of [llength $ends] changed"
+  utl::info FLW 965 "ECO setup: round $::setup_round, $found endpoints under the margin, $fixed of [llength $ends] changed"
   if {$fixed == 0} break
 }
 utl::info FLW 996 "ECO: $::setup_count buffers on paths that miss setup"
@@ -93,7 +95,7 @@ set ::hold_count 0
 for {set round 0} {$round < 4} {incr round} {
   if {[hold_cells $margin $delay_cell $small_cell] == 0} break
 }
-set short [dict size [short_endpoints $margin 100000]]
+set short [dict size [port_short_endpoints $margin 100000]]
 utl::info FLW 986 "ECO: $::hold_count delay cells, $short endpoints still under $margin ps of hold slack"
 step_done "delay cells"
 

@@ -32,20 +32,26 @@ proc read_extracted {odb spef} {
 # failures and violations over all corners.
 proc report_figures {stage} {
   set total 0
+  set span [port_span]
   foreach corner [sta::scenes] {
-    set setup 0
-    foreach path [find_timing_paths -path_delay max -scenes $corner -slack_max 0 \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      if {[get_property $path slack] < 0} {
-        incr setup
+    set name $corner
+    set worst {}
+    foreach kind {max min} {
+      set ends {}
+      foreach path [find_timing_paths -path_delay $kind -scenes $corner -slack_max $span \
+                      -group_path_count 100000 -endpoint_path_count 4] {
+        set slack [port_slack $path $kind $name]
+        set pin [get_full_name [get_property $path endpoint]]
+        if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+          dict set ends $pin $slack
+        }
       }
-    }
-    set hold 0
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 \
-                    -group_path_count 100000 -endpoint_path_count 1] {
-      if {[get_property $path slack] < 0} {
-        incr hold
+      set failing [lmap slack [dict values $ends] {expr {$slack < 0 ? $slack : [continue]}}]
+      set least [sta::time_sta_ui [sta::worst_slack_scene $corner $kind]]
+      if {[dict size $ends]} {
+        set least [tcl::mathfunc::min {*}[dict values $ends]]
       }
+      dict set worst $kind [list $least [tcl::mathop::+ 0.0 {*}$failing] [llength $failing]]
     }
     sta::redirect_string_begin
     report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators
@@ -58,16 +64,113 @@ proc report_figures {stage} {
         dict incr counts $kind
       }
     }
-    utl::info FLW 980 [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, %d endpoints failing;\
-      hold WNS %.1f ps, %d failing; max slew %d, max capacitance %d, max fanout %d" $stage $corner \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
-      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] $setup \
-      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] $hold \
+    lassign [dict get $worst max] setup_wns setup_tns setup
+    lassign [dict get $worst min] hold_wns hold_tns hold
+    utl::info FLW 980 [format "%s, %s, ports as sign-off reads them: setup WNS %.1f ps, TNS %.1f ps, %d endpoints failing;\
+      hold WNS %.1f ps, %d failing; max slew %d, max capacitance %d, max fanout %d" $stage $name \
+      $setup_wns $setup_tns $setup $hold_wns $hold \
       [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
     incr total [expr {$setup + [tcl::mathop::+ {*}[dict values $counts]]}]
   }
   return $total
 }
+
+# Port budgets. The constraints take as the ports' reference the register
+# nearest the clock's mean arrival, chosen here when they are read, before
+# the extracted parasitics (u_registers.time_hold[0] on run f3, 16.7 ps after
+# the register nearest the mean at SS and 15.2 ps at FF); sign-off, one
+# corner a session on its extraction, takes the nearest at each
+# (g_stage[2].copy[86] at FF). On run f3 the ECO so read 152 input paths as
+# met that missed hold at FF by up to 9.1 ps. Returns {clock corner} -> the
+# session's reference arrival less the arrival nearest the mean, in ps; it
+# corrects every path from an input or to an output port (port_slack).
+proc port_shifts {} {
+  set shifts {}
+  foreach clock {clk s_axil_aclk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set chosen ""
+    foreach key [array names ::clock_arrival::chosen $name,*] {
+      set chosen $::clock_arrival::chosen($key)
+    }
+    if {$chosen eq "" || ![dict size $means]} {
+      error "eco.tcl: no reference register of $clock from the constraints"
+    }
+    set rising {}
+    dict for {pin corners} $pins {
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {[dict exists $times $name]} {
+        dict set rising $pin [dict get $times $name]
+      }
+    }
+    if {![dict exists $rising $chosen]} {
+      error "eco.tcl: the reference register of $clock has no rising arrival"
+    }
+    dict for {corner mean} $means {
+      set best ""
+      dict for {pin corners} $rising {
+        set off [expr {abs([dict get $corners $corner] - $mean)}]
+        if {$best eq "" || $off < [lindex $best 0]} {
+          set best [list $off $pin]
+        }
+      }
+      set shift [sta::time_sta_ui [expr {[dict get $rising $chosen $corner] - [dict get $rising [lindex $best 1] $corner]}]]
+      dict set shifts $clock $corner $shift
+      utl::info FLW 963 [format "ECO: %s at %s, reference %s, %.1f ps after %s, the register nearest the mean" \
+        $clock $corner [get_full_name $chosen] $shift [get_full_name [lindex $best 1]]]
+    }
+  }
+  return $shifts
+}
+
+# A path's slack as sign-off reads it: corrected by the shift of its port
+# clock at the corner, for a start at an input and an end at an output.
+proc port_slack {path kind corner} {
+  set slack [get_property $path slack]
+  set sign [expr {$kind eq "min" ? -1 : 1}]
+  set start [get_property $path startpoint]
+  if {[$start is_top_level_port]} {
+    set clock [get_name [get_property $path startpoint_clock]]
+    set slack [expr {$slack + $sign * [dict get $::port_shift $clock $corner]}]
+  }
+  set end [get_property $path endpoint]
+  if {[$end is_top_level_port]} {
+    set clock [get_name [get_property $path endpoint_clock]]
+    set slack [expr {$slack - $sign * [dict get $::port_shift $clock $corner]}]
+  }
+  return $slack
+}
+
+proc port_span {} {
+  set span 0.0
+  dict for {clock corners} $::port_shift {
+    dict for {corner shift} $corners {
+      set span [expr {max($span, abs($shift))}]
+    }
+  }
+  return $span
+}
+
+# Endpoints under the hold margin at any corner as sign-off reads them, each
+# with its worst slack. Four paths an endpoint, so that a port path behind a
+# worse internal one is still read.
+proc port_short_endpoints {margin path_count} {
+  set ends {}
+  set reach [expr {$margin + [port_span]}]
+  foreach corner [sta::scenes] {
+    set name $corner
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $reach \
+                    -group_path_count $path_count -endpoint_path_count 4] {
+      set slack [port_slack $path min $name]
+      if {$slack >= $margin} continue
+      set pin [get_full_name [get_property $path endpoint]]
+      if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+        dict set ends $pin $slack
+      }
+    }
+  }
+  return $ends
+}
+
 # A pin by the name that a report gives: brackets in an instance name are
 # escaped for get_pins, which would read them as a pattern; a slice's bus pin
 # (u_slice4/scan_out[2]) is found as written, and a port by its own name.
@@ -200,12 +303,14 @@ proc path_hops {endpoint} {
 proc setup_fix {endpoint cell} {
   set hops [path_hops $endpoint]
 
-  # One change a path. On run f3 the eight offset gates' enables, fed through
-  # the register block's shared reset fanout, each put a halfway buffer on
-  # that fanout, so every path took four, and the enables went from -26.6 to
-  # -94.2 ps after the route.
+  # One change a path and round. On run f3 the eight offset gates' enables,
+  # fed through the register block's shared reset fanout, each put a halfway
+  # buffer on that fanout, so every path took four, and the enables went from
+  # -26.6 to -94.2 ps after the route. With one change a path over all
+  # rounds, the second ECO of run f3 left three paths through the first
+  # round's buffer at -28.4 ps.
   foreach hop $hops {
-    if {[string match eco_* [lindex $hop 0]]} {
+    if {[string match eco_setup_r${::setup_round}_* [lindex $hop 0]]} {
       return 0
     }
   }
@@ -223,7 +328,8 @@ proc setup_fix {endpoint cell} {
     if {![[[$iterm getInst] getMaster] isBlock]} continue
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [iterm_location $iterm] \
-      -buffer_name eco_setup_$::setup_count -net_name eco_setup_net_$::setup_count
+      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
+    utl::info FLW 962 "ECO setup: slice output on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
     incr ::setup_count
     return 1
   }
@@ -239,7 +345,37 @@ proc setup_fix {endpoint cell} {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
     insert_buffer -buffer_cell $cell -load_pins $loads -location [iterm_location $iterm] \
-      -buffer_name eco_setup_$::setup_count -net_name eco_setup_net_$::setup_count
+      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
+    utl::info FLW 962 "ECO setup: weak gate on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
+    incr ::setup_count
+    return 1
+  }
+
+  # A buffer of a wide fanout (16 loads and 30 fF or more, a reset or an
+  # enable tree) hands the path's next pin to its own input net, behind a new
+  # buffer beside it. On run f3, u_reset.drain_reset_n reached three
+  # registers of u_halfband2 through seven buffers, the last of 62 loads
+  # (68 fF, 137 ps of slew), and missed by 28.4 ps.
+  set widest ""
+  set widest_cap 0.0
+  for {set i 0} {$i + 1 < [llength $hops]} {incr i} {
+    lassign [lindex $hops $i] name master delay cap fanout
+    if {$cap eq "" || $fanout eq "" || $cap < 30.0 || $fanout < 16 || ![string match BUF* $master]} continue
+    if {$cap > $widest_cap} {
+      set widest_cap $cap
+      set widest $i
+    }
+  }
+  if {$widest ne ""} {
+    set driver [sta::sta_to_db_pin [sta_pin [lindex [lindex $hops $widest] 0]]]
+    set next [sta_pin [lindex [lindex $hops [expr {$widest + 1}]] 0]]
+    set upstream [[[$driver getInst] findITerm A] getNet]
+    set load [sta::sta_to_db_pin $next]
+    $load disconnect
+    $load connect $upstream
+    insert_buffer -buffer_cell $cell -load_pins $next -location [iterm_location $driver] \
+      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
+    utl::info FLW 962 "ECO setup: wide fanout on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
     incr ::setup_count
     return 1
   }
@@ -270,7 +406,8 @@ proc setup_fix {endpoint cell} {
     set iterm [sta::sta_to_db_pin $wire_load]
     insert_buffer -buffer_cell $cell -load_pins $wire_load \
       -location [toward_driver [$iterm getNet] {*}[iterm_location $iterm] 0] \
-      -buffer_name eco_setup_$::setup_count -net_name eco_setup_net_$::setup_count
+      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
+    utl::info FLW 962 "ECO setup: long wire on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
     incr ::setup_count
     return 1
   }
@@ -285,7 +422,8 @@ proc setup_fix {endpoint cell} {
       return 0
     }
     insert_buffer -buffer_cell $cell -load_pins $others -location [pins_centre $others] \
-      -buffer_name eco_setup_$::setup_count -net_name eco_setup_net_$::setup_count
+      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
+    utl::info FLW 962 "ECO setup: heavy driver on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
     incr ::setup_count
     return 1
   }
@@ -297,7 +435,7 @@ proc setup_fix {endpoint cell} {
 # and the smaller (about 18 ps at SS, 10 at FF) where setup keeps 40.
 proc hold_cells {margin delay_cell small_cell} {
   set inserted 0
-  dict for {pin slack} [short_endpoints $margin 100000] {
+  dict for {pin slack} [port_short_endpoints $margin 100000] {
     set load [get_pins $pin]
     set setup [get_property $load slack_max]
     if {$setup >= 100 && $slack < $margin - 8} {
