@@ -7,9 +7,23 @@ design = "designs/top_hd.json"
 related_clocks = [["clk", "s_axil_aclk"]]
 
 # Slice views: the revision's slice build, or with -D slice_views=FOLDER an
-# abstract of a placed slice for an early run
+# abstract of a placed slice for an early run. base_top: the base top's
+# routed results that the revision starts from.
 [vars]
 slice_views = "build/slice_hd/views_final"
+base_top = "build/top/eco/results"
+
+[files]
+synth = "build/top_hd/results/1_2_yosys.v"
+odb = "build/top_hd/eco/results/6_final.odb"
+gds = "build/top_hd/eco/results/6_final.gds"
+
+# Outline, pins and clock tree as the base top's final database. Placement
+# is not kept: the functional ECO removes the base gates that the revision's
+# cone leaves dead.
+[frozen]
+start = "$base_top/6_final.odb"
+keep = ["pins", "pin_order", "outline", "clock_tree"]
 
 [[mode]]
 name = "func"

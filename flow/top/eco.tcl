@@ -18,6 +18,12 @@ source $::env(TOP_FLOW)/clock_branches.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
 set ::step_start [clock seconds]
 
+# Nets left open by a functional ECO (make top-hd-functional) carry its
+# global router's guides and are routed with the timing ECO's own. Until
+# then they have no parasitics, so their timing here is ideal.
+set open_start [open_nets]
+utl::info FLW 961 "ECO: $open_start nets without a wire at the start"
+
 # Parasitics and timing before
 read_extracted $::env(RESULTS_DIR)/6_final.odb $::env(OBJECTS_DIR)/eco_before.spef
 step_done "extraction"
@@ -110,7 +116,7 @@ global_connect
 lassign [changed_since $before [instance_state]] changed_cells nets
 utl::info FLW 988 "ECO: [llength $changed_cells] cells new or moved, $free legalized, [llength $nets] nets changed"
 step_done "legalization"
-if {![llength $changed_cells]} {
+if {![llength $changed_cells] && $open_start == 0} {
   file copy -force $::env(RESULTS_DIR)/6_final.odb $out/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_1_fill.sdc
   utl::info FLW 982 "ECO: nothing changed, the routed database passes through"
