@@ -8,7 +8,7 @@ include tests/verify.mk
 include scripts/checks.mk
 
 .PHONY: views tables cases model-test bench early check-floorplan check-floorplan-slice check-floorplan-top \
-	mutants ci signoff signoff-slice signoff-top handoff
+	mutants ci signoff signoff-slice signoff-top signoff-slice-hd signoff-top-hd handoff
 
 # SRAM Liberty copies without internal power, for the flows and sign-off
 views: slice-views
@@ -72,15 +72,27 @@ signoff-slice: slice-handoff
 signoff-top: top-eco top-handoff
 	signoff run signoff/top.toml -j 8 --record --out build/signoff_top; echo $$? > build/signoff_top.rc
 
+# The revision's slice is frozen to the base slice's final database and its
+# top starts from the base top's, and its top's sign-off reads the revision
+# slice's report.
+signoff-slice-hd: slice-hd | slice-eco
+	signoff run signoff/slice_hd.toml -j 8 --record --out build/signoff_slice_hd; echo $$? > build/signoff_slice_hd.rc
+
+signoff-top-hd: top-hd-handoff | signoff-slice-hd
+	signoff run signoff/top_hd.toml -j 8 --record --out build/signoff_top_hd; echo $$? > build/signoff_top_hd.rc
+
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
 $(OWN_CHECKS) $(OWN_CHECKS_BAD): | signoff-slice signoff-top
+hd-own-checks: | signoff-slice-hd signoff-top-hd
 endif
 
-signoff: signoff-slice signoff-top own-checks own-checks-bad
-	for level in slice top; do echo "$$level: sign-off exit $$(cat build/signoff_$$level.rc)"; done
-	test "$$(cat build/signoff_slice.rc build/signoff_top.rc)" = "$$(printf '0\n0')"
+SIGNOFF_LEVELS = slice top slice_hd top_hd
+signoff: signoff-slice signoff-top signoff-slice-hd signoff-top-hd own-checks own-checks-bad hd-own-checks
+	for level in $(SIGNOFF_LEVELS); do echo "$$level: sign-off exit $$(cat build/signoff_$$level.rc)"; done
+	test "$$(cat $(foreach level,$(SIGNOFF_LEVELS),build/signoff_$(level).rc))" = "$$(printf '0\n0\n0\n0')"
 
-# hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC
-handoff: slice-handoff top-handoff
+# hand-off views of both levels and both revisions: GDS, LEF, Liberty per
+# corner, netlist, SPEF, SDC
+handoff: slice-handoff top-handoff slice-hd top-hd-handoff
 include eco/hd.mk
 include tests/verify_hd.mk

@@ -132,22 +132,27 @@ TOP_HANDOFF = $(TOP_BUILD)/views_final
 TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/,csyn_top.lef csyn_top_slow.lib csyn_top_typical.lib csyn_top_fast.lib \
 	csyn_top_slow.spef csyn_top_typical.spef csyn_top_fast.spef csyn_top.v \
 	csyn_top_slow.sdc csyn_top_typical.sdc csyn_top_fast.sdc csyn_top.gds)
-$(TOP_HANDOFF_FILES) &: $(TOP_FINAL)/6_final.gds $(TOP_ROOT)/flow/top/views.tcl $(TOP_ROOT)/flow/common/corner_views.tcl \
-		$(TOP_ROOT)/flow/common/handoff_sdc.tcl $(TOP_ROOT)/constraints/top.sdc
-	mkdir -p $(TOP_HANDOFF)
+# $(1) final results, $(2) views folder, $(3) slice views
+define top_handoff
+	mkdir -p $(2)
 	for corner in SS TT FF; do \
-		VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_ODB=$(TOP_FINAL)/6_final.odb \
-		VIEW_SDC=$(TOP_ROOT)/constraints/top.sdc VIEW_SLICE_VIEWS=$(TOP_SLICE_VIEWS) SIGNOFF_MODE=func \
+		VIEW_CORNER=$$$$corner VIEW_OUT=$(2) VIEW_ODB=$(1)/6_final.odb \
+		VIEW_SDC=$(TOP_ROOT)/constraints/top.sdc VIEW_SLICE_VIEWS=$(3) SIGNOFF_MODE=func \
 		openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/top/views.tcl \
-			> $(TOP_HANDOFF)/views_$$corner.log 2>&1 || exit 1; \
-		VIEW_CORNER=$$corner VIEW_OUT=$(TOP_HANDOFF) VIEW_NAME=csyn_top VIEW_ODB=$(TOP_FINAL)/6_final.odb \
+			> $(2)/views_$$$$corner.log 2>&1 || exit 1; \
+		VIEW_CORNER=$$$$corner VIEW_OUT=$(2) VIEW_NAME=csyn_top VIEW_ODB=$(1)/6_final.odb \
 		VIEW_SDC=$(TOP_ROOT)/constraints/top.sdc SIGNOFF_MODE=func \
-		VIEW_LIBS=$(TOP_SLICE_VIEWS)/csyn_slice_%role.lib VIEW_SPEF=$(TOP_HANDOFF)/csyn_top_%role.spef \
+		VIEW_LIBS=$(3)/csyn_slice_%role.lib VIEW_SPEF=$(2)/csyn_top_%role.spef \
 		openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/common/handoff_sdc.tcl \
-			> $(TOP_HANDOFF)/sdc_$$corner.log 2>&1 || exit 1; \
+			> $(2)/sdc_$$$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_FINAL)/6_final.v $(TOP_HANDOFF)/csyn_top.v
-	cp $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/csyn_top.gds
+	cp $(1)/6_final.v $(2)/csyn_top.v
+	cp $(1)/6_final.gds $(2)/csyn_top.gds
+endef
+TOP_HANDOFF_SOURCES = $(TOP_ROOT)/flow/top/views.tcl $(TOP_ROOT)/flow/common/corner_views.tcl \
+	$(TOP_ROOT)/flow/common/handoff_sdc.tcl $(TOP_ROOT)/constraints/top.sdc
+$(TOP_HANDOFF_FILES) &: $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF_SOURCES)
+	$(call top_handoff,$(TOP_FINAL),$(TOP_HANDOFF),$(TOP_SLICE_VIEWS))
 top-handoff: $(TOP_HANDOFF_FILES)
 
 # layout picture and timing of the placed top
