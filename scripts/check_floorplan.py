@@ -15,6 +15,8 @@ import odb
 # utilization window (percent) and top routing layer of each level
 LEVELS = {
     "slice": {"utilization": (47.0, 55.0), "max_layer": "M5", "supply_layer": "M5", "halo": 2.0},
+    # the high-dynamics revision's slice, in the same outline: 55% planned
+    "slice_hd": {"utilization": (51.0, 59.0), "max_layer": "M5", "supply_layer": "M5", "halo": 2.0},
     "top": {"utilization": (0.0, 70.0), "max_layer": "M7", "supply_layer": "M9", "halo": 2.0},
 }
 NOT_PLACED_CELLS = re.compile(r"^(FILLER|DECAP)")

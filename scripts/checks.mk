@@ -8,6 +8,8 @@ CHECK_SLICE_ODB ?= build/slice/eco/results/6_final.odb
 CHECK_TOP_ODB ?= build/top/eco/results/6_final.odb
 CHECK_TOP_SYNTH ?= build/top/results/1_2_yosys.v
 CHECK_SLICE_CHAINS ?= build/slice/reports/scan_chains.txt
+# slice, or slice_hd for the revision's utilization window (check_floorplan.py)
+CHECK_SLICE_LEVEL ?= slice
 CHECK_TOP_CHAINS ?= build/top/reports/scan_chains.txt
 
 # Flat timing reads sign-off's final netlists and extracted parasitics. In a
@@ -30,7 +32,8 @@ own-checks: $(OWN_CHECKS)
 
 # Vt mix and utilization
 check-targets-slice:
-	openroad -python -exit scripts/check_targets.py --level slice --odb $(CHECK_SLICE_ODB)
+	openroad -python -exit scripts/check_targets.py --level $(CHECK_SLICE_LEVEL) --sdc constraints/slice.sdc \
+		--odb $(CHECK_SLICE_ODB)
 
 check-targets-top:
 	openroad -python -exit scripts/check_targets.py --level top --odb $(CHECK_TOP_ODB)
