@@ -108,11 +108,13 @@ TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 # buffers beside loads over 90% of the slew limit
 TOP_ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_SLEW_MARGIN ?= 10
+# beside the slowest stage of a path that misses setup
+TOP_ECO_STRONG_CELL ?= BUFx12f_ASAP7_75t_L
 TOP_ECO_HOLD_MARGIN ?= 5
-TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_SETUP_MARGIN ?= 10
 # the router's result is repeated exactly only at the same thread count
 TOP_ECO_THREADS ?= 7
-TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN
+TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_STRONG_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN
 # The stamp takes in this file too, for the settings above.
 $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
 		top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))

@@ -59,12 +59,13 @@ for {set round 0} {$round < 2} {incr round} {
 utl::info FLW 995 "ECO: $::slew_count buffers beside loads over [expr {round($factor * 100)}]% of the slew limit"
 step_done "slew buffers"
 
-# Setup, on endpoints under TOP_ECO_SETUP_MARGIN at the slow corner. With
-# 3 ps (run e9) the buffers on the register block's reset fanout into the
-# slices' offset gates read -80 ps after the route.
+# Setup, on endpoints under TOP_ECO_SETUP_MARGIN at the slow corner (10 ps:
+# the placement estimates of the edited nets read 5 to 10 ps optimistic on
+# run f3g).
 # The second round takes only the first round's endpoints, since the
 # placement estimates of the first round's nets can show new ones.
 set ::setup_count 0
+set ::strong_cell [lindex [get_lib_cells */$::env(TOP_ECO_STRONG_CELL)] 0]
 set slow [lindex [sta::scenes] 0]
 set first {}
 for {set ::setup_round 0} {$::setup_round < 2} {incr ::setup_round} {
@@ -86,7 +87,7 @@ for {set ::setup_round 0} {$::setup_round < 2} {incr ::setup_round} {
   }
   set fixed 0
   foreach endpoint $ends {
-    incr fixed [setup_fix [sta_pin $endpoint] $slew_cell]
+    incr fixed [setup_try [sta_pin $endpoint] $slew_cell]
   }
   utl::info FLW 965 "ECO setup: round $::setup_round, $found endpoints under the margin, $fixed of [llength $ends] changed"
   if {$fixed == 0} break

@@ -47,7 +47,9 @@ proc report_figures {stage} {
         }
       }
       set failing [lmap slack [dict values $ends] {expr {$slack < 0 ? $slack : [continue]}}]
-      set least [sta::time_sta_ui [sta::worst_slack_scene $corner $kind]]
+      # the worst path as a report gives it: after an undone change,
+      # worst_slack_scene read -744 ps at FF where no path was under 132
+      set least [get_property [lindex [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1] 0] slack]
       if {[dict size $ends]} {
         set least [tcl::mathfunc::min {*}[dict values $ends]]
       }
@@ -300,6 +302,50 @@ proc path_hops {endpoint} {
 
 # An output port fed from a slice output through buffers of one load each:
 
+# One buffer of a setup change, named eco_setup_r<round>_n<count>_ so that
+# an undo finds it
+proc setup_buffer {rule endpoint cell loads location} {
+  set name eco_setup_r${::setup_round}_n${::setup_count}_
+  insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+    -buffer_name $name -net_name eco_setup_net_r${::setup_round}_n${::setup_count}_
+  set ::setup_last $name
+  utl::info FLW 962 "ECO setup: $rule on the path to [get_full_name $endpoint], $name"
+  incr ::setup_count
+  return 1
+}
+
+# A change stays only where the endpoint's slack, on the estimates of the
+# edited nets, gains over 1 ps. On run f3 with a 10 ps margin, two halfway
+# buffers on a wire into the clock gate of u_gain_bus.g_stage[7] took its
+# enable from under 10 ps to -15.0 ps. The undo takes the buffer out and
+# gives the loads that a wide-fanout change moved back to their own net.
+proc setup_try {endpoint cell} {
+  set before [get_property $endpoint slack_max]
+  set ::setup_moved {}
+  if {![setup_fix $endpoint $cell]} {
+    return 0
+  }
+  set after [get_property $endpoint slack_max]
+  if {$after > $before + 1.0} {
+    return 1
+  }
+  set cells [get_cells $::setup_last*]
+  if {[llength $cells] != 1} {
+    error "eco.tcl: no single buffer $::setup_last* to take out"
+  }
+  remove_buffers $cells
+  if {[llength $::setup_moved]} {
+    lassign $::setup_moved net loads
+    foreach load $loads {
+      set iterm [sta::sta_to_db_pin $load]
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  utl::info FLW 960 [format "ECO setup: %s undone, %.1f ps before and %.1f ps after" $::setup_last $before $after]
+  return 0
+}
+
 proc setup_fix {endpoint cell} {
   set hops [path_hops $endpoint]
 
@@ -327,11 +373,7 @@ proc setup_fix {endpoint cell} {
     set iterm [sta::sta_to_db_pin $pin]
     if {![[[$iterm getInst] getMaster] isBlock]} continue
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    insert_buffer -buffer_cell $cell -load_pins $loads -location [iterm_location $iterm] \
-      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
-    utl::info FLW 962 "ECO setup: slice output on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
-    incr ::setup_count
-    return 1
+    return [setup_buffer "slice output" $endpoint $cell $loads [iterm_location $iterm]]
   }
   # A weak gate (x1 or smaller) over 12 fF gets a buffer beside it for its
   # loads. On run f3 an OAI21x1 drove 19.4 fF of wire to each offset gate's
@@ -344,18 +386,42 @@ proc setup_fix {endpoint cell} {
     set iterm [sta::sta_to_db_pin $pin]
     if {[[[$iterm getInst] getMaster] isBlock]} continue
     set loads [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
-    insert_buffer -buffer_cell $cell -load_pins $loads -location [iterm_location $iterm] \
-      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
-    utl::info FLW 962 "ECO setup: weak gate on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
-    incr ::setup_count
-    return 1
+    return [setup_buffer "weak gate" $endpoint $cell $loads [iterm_location $iterm]]
+  }
+
+  # The slowest stage of the path, where a cell takes over 80 ps to drive
+  # over 12 fF, gets a strong buffer beside it for all its loads: it speeds
+  # every path through the stage. On the first ECO of run f3g, the reset
+  # fanout of u_reset.drain_reset_n ran through a BUFx3 that took 120 ps to
+  # drive 24.8 fF, and after the wide-fanout buffers had moved three of its
+  # endpoints, a fourth (u_halfband2.c_i[6]) missed by 2.6 ps.
+  set slowest ""
+  set slowest_delay 80.0
+  foreach hop $hops {
+    lassign $hop name master delay cap fanout
+    if {[string first / $name] < 0 || $cap eq "" || $cap <= 12.0 || $delay <= $slowest_delay} continue
+    set pin [sta_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set slowest $pin
+    set slowest_delay $delay
+  }
+  if {$slowest ne ""} {
+    set iterm [sta::sta_to_db_pin $slowest]
+    set loads [get_pins -of_objects [get_nets -of_objects $slowest] -filter "direction == input"]
+    return [setup_buffer [format "slow stage (%s, %.1f ps)" [get_full_name $slowest] $slowest_delay] $endpoint $::strong_cell $loads [iterm_location $iterm]]
   }
 
   # A buffer of a wide fanout (16 loads and 30 fF or more, a reset or an
   # enable tree) hands the path's next pin to its own input net, behind a new
-  # buffer beside it. On run f3, u_reset.drain_reset_n reached three
-  # registers of u_halfband2 through seven buffers, the last of 62 loads
-  # (68 fF, 137 ps of slew), and missed by 28.4 ps.
+  # buffer beside it, together with every other load of the net that lies on
+  # a path under the margin: one buffer a net, since each one loads the net
+  # above. On run f3, u_reset.drain_reset_n reached three registers of
+  # u_halfband2 through seven buffers, the last of 62 loads (68 fF, 137 ps of
+  # slew), and missed by 28.4 ps; with a buffer for each of the three, a
+  # fourth (c_i[6]) on the same net missed by 2.6 ps after the route (run
+  # f3g). Up to four loads take the small buffer, more the strong one.
   set widest ""
   set widest_cap 0.0
   for {set i 0} {$i + 1 < [llength $hops]} {incr i} {
@@ -367,17 +433,24 @@ proc setup_fix {endpoint cell} {
     }
   }
   if {$widest ne ""} {
-    set driver [sta::sta_to_db_pin [sta_pin [lindex [lindex $hops $widest] 0]]]
+    set driver_pin [sta_pin [lindex [lindex $hops $widest] 0]]
+    set driver [sta::sta_to_db_pin $driver_pin]
     set next [sta_pin [lindex [lindex $hops [expr {$widest + 1}]] 0]]
+    set group [list $next]
+    foreach load [get_pins -of_objects [get_nets -of_objects $driver_pin] -filter "direction == input"] {
+      if {$load ne $next && [get_property $load slack_max] < $::env(TOP_ECO_SETUP_MARGIN)} {
+        lappend group $load
+      }
+    }
     set upstream [[[$driver getInst] findITerm A] getNet]
-    set load [sta::sta_to_db_pin $next]
-    $load disconnect
-    $load connect $upstream
-    insert_buffer -buffer_cell $cell -load_pins $next -location [iterm_location $driver] \
-      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
-    utl::info FLW 962 "ECO setup: wide fanout on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
-    incr ::setup_count
-    return 1
+    set ::setup_moved [list [$driver getNet] $group]
+    foreach load $group {
+      set iterm [sta::sta_to_db_pin $load]
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    set buffer [expr {[llength $group] > 4 ? $::strong_cell : $cell}]
+    return [setup_buffer [format "wide fanout (%s, %d of its loads)" [get_full_name $driver_pin] [llength $group]] $endpoint $buffer $group [iterm_location $driver]]
   }
 
   set worst_wire 0.0
@@ -404,12 +477,7 @@ proc setup_fix {endpoint cell} {
   }
   if {$worst_wire > 15.0 && $wire_load ne ""} {
     set iterm [sta::sta_to_db_pin $wire_load]
-    insert_buffer -buffer_cell $cell -load_pins $wire_load \
-      -location [toward_driver [$iterm getNet] {*}[iterm_location $iterm] 0] \
-      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
-    utl::info FLW 962 "ECO setup: long wire on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
-    incr ::setup_count
-    return 1
+    return [setup_buffer "long wire" $endpoint $cell $wire_load [toward_driver [$iterm getNet] {*}[iterm_location $iterm] 0]]
   }
   if {$heavy_driver ne "" && $heavy_next ne ""} {
     set others {}
@@ -421,11 +489,7 @@ proc setup_fix {endpoint cell} {
     if {[llength $others] < 2} {
       return 0
     }
-    insert_buffer -buffer_cell $cell -load_pins $others -location [pins_centre $others] \
-      -buffer_name eco_setup_r${::setup_round}_$::setup_count -net_name eco_setup_net_r${::setup_round}_$::setup_count
-    utl::info FLW 962 "ECO setup: heavy driver on the path to [get_full_name $endpoint], eco_setup_r${::setup_round}_$::setup_count"
-    incr ::setup_count
-    return 1
+    return [setup_buffer "heavy driver" $endpoint $cell $others [pins_centre $others]]
   }
   return 0
 }
