@@ -376,6 +376,28 @@ hold at the fast corner, and their DRC is the router's count.
      - -9.1 (FF, 152 endpoints)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` f3g
+     - f644ea2, run f3's detailed route, ECO of commit 67b003b
+     - ECO, GDS, sign-off
+     - 451.656 x 300.1
+     - 
+     - 5,849
+     - -2.6 (sign-off, SS, 1 endpoint)
+     - -2.6
+     - +3.8 (FF)
+     - 0
+     - 0 (router)
+   * - :doc:`top-route <top_route>` f3h
+     - f644ea2, run f3's detailed route, ECO of commit 3520205
+     - ECO, GDS, sign-off
+     - 451.656 x 300.1
+     - 41,086 placed
+     - 5,850
+     - +3.4 (sign-off, SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (router and deck)
    * - :doc:`top-hd <top_hd>` a
      - f644ea2 with ``eco/hd/rtl.patch``, functional ECO of commit 2e4b0a6 on run e10
      - functional ECO, proven; not routed

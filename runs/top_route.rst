@@ -903,3 +903,78 @@ core and 5.1% SLVT, and all 72 chains shift clean. Flat timing finds the
 same misses with the same figures, and through the slice pins meets setup
 (+23.9 ps at SS) and hold (+9.1 ps at FF). Its picture is
 ``runs/top_route/top_routed_f3.png``.
+
+Runs f3g and f3h: the ECO's port slack and the reset fanout
+----------------------------------------------------------
+
+Runs f3g and f3h are new ECOs on run f3's detailed route (the same
+``results/6_final.odb``), commits 67b003b and 3520205, 7 threads. Both read
+the port paths as sign-off does. The constraints choose the ports'
+reference register when they are read, before the extracted parasitics, and
+the ECO's session had taken ``u_registers.time_hold[0]/CLK``::
+
+   [INFO FLW-0963] ECO: clk at slow, reference u_registers.time_hold[0]$_SDFF_PN0_/CLK, 16.7 ps after u_sample_path.u_gain_bus.first_stage[125]$_DFF_P_/CLK, the register nearest the mean
+   [INFO FLW-0963] ECO: clk at fast, reference u_registers.time_hold[0]$_SDFF_PN0_/CLK, 15.2 ps after u_sample_path.u_gain_bus.g_stage[1].copy[73]$_DFF_P_/CLK, the register nearest the mean
+
+Sign-off, one corner a session on its own extraction, takes the register
+nearest the mean at each corner (``g_stage[2].copy[86]`` at FF, 297.2 ps
+early arrival, against 310.8 ps for ``time_hold[0]`` in the ECO's session).
+The ECO now shifts every path from an input or to an output port by the
+difference at its corner (``port_shifts``, ``port_slack``). Read that way,
+run f3's route has 280 hold failures at FF (-18.5 ps worst), where the old
+reading had one (-3.4 ps); both ECOs put in 445 delay cells.
+
+Run f3g kept one change a path over all rounds and split a wide fanout for
+each path. Its three splits of ``place4761`` (62 loads, 68 fF) each added a
+buffer to the net above, and a fourth endpoint on the same net,
+``u_halfband2.c_i[6]``, which had not been under the margin, missed by
+2.6 ps after the route. Sign-off of run f3g: setup -2.6 ps at SS on that
+one endpoint; hold +11.6 ps at SS, +9.6 at TT, +3.8 at FF; every other check
+but the record passed, DRC included.
+
+Run f3h takes the setup margin to 10 ps. A wide-fanout change moves every
+load of the net that lies on a path under the margin behind one buffer
+(``place4761``: three NOR gates, for ``c_q[1]``, ``c_i[1]``, ``c_q[4]`` and
+``c_i[6]``), a cell that takes over 80 ps to drive over 12 fF gets a
+BUFx12f beside it, and a change stays only where its endpoint gains over
+1 ps on the estimates. The check undid one halfway buffer on the wire into
+``u_gain_bus.g_stage[7]``'s clock-gate enable, which had taken it from
++9.7 to -1.1 ps::
+
+   [INFO FLW-0960] ECO setup: eco_setup_r0_n10_ undone, 9.7 ps before and -1.1 ps after
+   [INFO FLW-0965] ECO setup: round 0, 17 endpoints under the margin, 10 of 17 changed
+   [INFO FLW-0986] ECO: 445 delay cells, 0 endpoints still under 5 ps of hold slack
+   [INFO FLW-0989] ECO: 4246 nets to route again, 1045 of them left alone by the global router
+   [INFO FLW-0983] ECO detailed route: 2262 s
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 3.4 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 15.2 ps, 0 failing; ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 159.7 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 4.8 ps, 0 failing; ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup, SS
+     - hold, SS
+     - hold, TT
+     - hold, FF
+   * - f3 (sign-off)
+     - -28.4 ps (3)
+     - -7.6 ps (1)
+     - +2.1 ps
+     - -9.1 ps (152)
+   * - f3g (sign-off)
+     - -2.6 ps (1)
+     - +11.6 ps
+     - +9.6 ps
+     - +3.8 ps
+   * - f3h (sign-off)
+     - +3.4 ps
+     - +11.6 ps
+     - +9.3 ps
+     - +4.8 ps
+
+The reset fanout itself stays as the placement's repair built it: from
+``u_reset.drain_reset_n``, whose clock pin sits about 120 ps after the
+capture registers' behind the leaf's balance buffers, through seven buffers
+of 1 to 62 loads, about 100 ps each. The ECO closes it path by path; a
+reset tree built for timing in the clock-tree stage is not written.
