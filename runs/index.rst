@@ -381,7 +381,7 @@ hold at the fast corner, and their DRC is the router's count.
      - ECO, GDS, sign-off
      - 451.656 x 300.1
      - 
-     - 5,849
+     - 5,849 (sign-off)
      - -2.6 (sign-off, SS, 1 endpoint)
      - -2.6
      - +3.8 (FF)
@@ -392,7 +392,7 @@ hold at the fast corner, and their DRC is the router's count.
      - ECO, GDS, sign-off
      - 451.656 x 300.1
      - 41,086 placed
-     - 5,850
+     - 5,850 (sign-off)
      - +3.4 (sign-off, SS)
      - 0
      - +4.8 (FF)
