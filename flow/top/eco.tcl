@@ -18,6 +18,15 @@ source $::env(TOP_FLOW)/clock_branches.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
 set ::step_start [clock seconds]
 
+# Names of this pass's cells: eco_ on a routed database without ECO cells,
+# eco2_ and on where an earlier pass left its own (the revision top's ECO on
+# the base's), so that an undo finds only its own buffer
+set ::eco_tag eco_
+for {set k 2} {[llength [get_cells -quiet ${::eco_tag}*]] > 0} {incr k} {
+  set ::eco_tag eco${k}_
+}
+utl::info FLW 958 "ECO: new cells named $::eco_tag*"
+
 # Nets left open by a functional ECO (make top-hd-functional) carry its
 # global router's guides and are routed with the timing ECO's own. Until
 # then they have no parasitics, so their timing here is ideal.

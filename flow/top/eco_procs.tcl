@@ -268,7 +268,7 @@ proc slew_buffers {factor cell} {
     # centre, run d2's ECO left the buffer's own input at 359 ps.
     insert_buffer -buffer_cell $cell -load_pins $pins \
       -location [toward_driver [$block findNet $net] {*}[pins_centre $pins] 40] \
-      -buffer_name eco_slew_$::slew_count -net_name eco_slew_net_$::slew_count
+      -buffer_name ${::eco_tag}slew_$::slew_count -net_name ${::eco_tag}slew_net_$::slew_count
     incr ::slew_count
     incr added
   }
@@ -302,16 +302,87 @@ proc path_hops {endpoint} {
 
 # An output port fed from a slice output through buffers of one load each:
 
-# One buffer of a setup change, named eco_setup_r<round>_n<count>_ so that
+# One buffer of a setup change, named <tag>setup_r<round>_n<count>_ so that
 # an undo finds it
 proc setup_buffer {rule endpoint cell loads location} {
-  set name eco_setup_r${::setup_round}_n${::setup_count}_
+  set name ${::eco_tag}setup_r${::setup_round}_n${::setup_count}_
   insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
-    -buffer_name $name -net_name eco_setup_net_r${::setup_round}_n${::setup_count}_
+    -buffer_name $name -net_name ${::eco_tag}setup_net_r${::setup_round}_n${::setup_count}_
   set ::setup_last $name
   utl::info FLW 962 "ECO setup: $rule on the path to [get_full_name $endpoint], $name"
   incr ::setup_count
   return 1
+}
+
+# A buffer out of the netlist, its loads onto its input net, in odb as the
+# functional ECO's sweep does: remove_buffers inside the incremental global
+# route stopped it with GRT-0703 (no segment that connects to the pin)
+proc bypass_buffer {inst} {
+  set in [[$inst findITerm A] getNet]
+  set out [[$inst findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $in
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {[$out getITermCount] == 0 && [$out getBTermCount] == 0} {
+    odb::dbNet_destroy $out
+  }
+}
+
+# An endpoint's worst slack at any corner as sign-off reads it
+proc endpoint_slack {endpoint kind} {
+  set worst ""
+  foreach corner [sta::scenes] {
+    foreach path [find_timing_paths -path_delay $kind -scenes $corner -to $endpoint \
+                    -group_path_count 4 -endpoint_path_count 4] {
+      set slack [port_slack $path $kind $corner]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  if {$worst eq ""} {
+    return 1e9
+  }
+  return $worst
+}
+
+# The flow's hold buffers (hold<n>, one load each) on a path that misses
+# setup come out one at a time, nearest the start first, while the endpoint
+# keeps the hold margin at every corner; the one that takes it under goes
+# back. The global-route stage repairs hold with its own port reference
+# (chosen before extraction), and on the rebuild of commit 3f68133
+# jtx_frame_start reached u_timebase.frame_start through eight of them,
+# 225 ps at SS, and missed setup by 37.9 ps. Other endpoints behind a
+# removed buffer are left to the hold step.
+proc setup_unhold {endpoint} {
+  set margin $::env(TOP_ECO_SETUP_MARGIN)
+  set removed 0
+  foreach hop [path_hops $endpoint] {
+    lassign $hop name master delay cap fanout
+    if {[endpoint_slack $endpoint max] >= $margin} break
+    if {![regexp {^(hold[0-9]+)/Y$} $name -> inst] || $fanout ne "1" || ![string match BUF* $master]} continue
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $inst/Y]] -filter "direction == input"]
+    bypass_buffer [[ord::get_db_block] findInst $inst]
+    if {[endpoint_slack $endpoint min] < $::env(TOP_ECO_HOLD_MARGIN)} {
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$master] 0] -load_pins $loads \
+        -buffer_name ${::eco_tag}rehold_$::setup_count -net_name ${::eco_tag}rehold_net_$::setup_count
+      break
+    }
+    incr removed
+  }
+  if {$removed} {
+    utl::info FLW 959 [format "ECO setup: %d hold buffers of the flow taken out on the path to %s, setup now %.1f ps" \
+      $removed [get_full_name $endpoint] [endpoint_slack $endpoint max]]
+  }
+  return $removed
 }
 
 # A change stays only where the endpoint's slack, on the estimates of the
@@ -320,6 +391,10 @@ proc setup_buffer {rule endpoint cell loads location} {
 # enable from under 10 ps to -15.0 ps. The undo takes the buffer out and
 # gives the loads that a wide-fanout change moved back to their own net.
 proc setup_try {endpoint cell} {
+  if {[setup_unhold $endpoint]} {
+    incr ::setup_count
+    return 1
+  }
   set before [get_property $endpoint slack_max]
   set ::setup_moved {}
   if {![setup_fix $endpoint $cell]} {
@@ -356,7 +431,7 @@ proc setup_fix {endpoint cell} {
   # rounds, the second ECO of run f3 left three paths through the first
   # round's buffer at -28.4 ps.
   foreach hop $hops {
-    if {[string match eco_setup_r${::setup_round}_* [lindex $hop 0]]} {
+    if {[string match ${::eco_tag}setup_r${::setup_round}_* [lindex $hop 0]]} {
       return 0
     }
   }
@@ -511,7 +586,7 @@ proc hold_cells {margin delay_cell small_cell} {
       continue
     }
     insert_buffer -buffer_cell $cell -load_pins $load \
-      -buffer_name eco_hold_$::hold_count -net_name eco_hold_net_$::hold_count
+      -buffer_name ${::eco_tag}hold_$::hold_count -net_name ${::eco_tag}hold_net_$::hold_count
     incr ::hold_count
     incr inserted
   }
