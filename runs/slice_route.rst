@@ -403,3 +403,12 @@ route: make's ``-j2`` reached the flow's own make, which then ran the fill
 step beside the detailed route (``ORD-0007 5_2_route.odb does not exist``),
 and the own checks started at once, ahead of both levels. The flow's make is
 now called with ``-j1``, and the own checks wait for both sign-off runs.
+
+Run r2 is the slice part of ``make -k -j2 signoff`` in a fresh clone of
+commit 3f68133, with ``build/`` linked to an empty folder. The constraints
+had changed since run r (commit 04d668d), so the slice ran again from
+synthesis; it took from 00:15 to 01:13 on 8 threads and ends
+``SIGNOFF PASS slice: 28 passed``, with run r's figures again: setup
++61.6 ps at SS, hold +5.8 ps at FF, 19.9 mW, 29,254 placed cells, clock slew
+40.9 ps, static drop 0.25%, DRC clean. Its own checks ran in the same make
+after the top (:doc:`top_route`, run r2).
