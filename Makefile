@@ -74,11 +74,13 @@ signoff-top: top-eco top-handoff
 
 # The revision's slice is frozen to the base slice's final database and its
 # top starts from the base top's, and its top's sign-off reads the revision
-# slice's report.
-signoff-slice-hd: slice-hd | slice-eco
+# slice's report. Both benches read the revision's cases, which the copy
+# gets only from hd-cases (a sign-off of the revision top on the base's
+# cases failed on CONFIG bit 4).
+signoff-slice-hd: slice-hd hd-cases | slice-eco
 	signoff run signoff/slice_hd.toml -j 8 --record --out build/signoff_slice_hd; echo $$? > build/signoff_slice_hd.rc
 
-signoff-top-hd: top-hd-handoff | signoff-slice-hd
+signoff-top-hd: top-hd-handoff hd-cases | signoff-slice-hd
 	signoff run signoff/top_hd.toml -j 8 --record --out build/signoff_top_hd; echo $$? > build/signoff_top_hd.rc
 
 ifneq ($(filter signoff,$(MAKECMDGOALS)),)
