@@ -409,6 +409,28 @@ hold at the fast corner, and their DRC is the router's count.
      - not timed
      - 
      - 
+   * - :doc:`top-hd <top_hd>` b
+     - f644ea2 with ``eco/hd/rtl.patch``, functional and timing ECO of commit c31267f on run f3h
+     - ECO, GDS, sign-off (fails)
+     - 451.656 x 300.1
+     - +27, -11 cells, 23 delay cells
+     - 
+     - -11.6 (sign-off, SS, 7 endpoints)
+     - -36.9
+     - +3.5 (FF, ECO's reading)
+     - 0
+     - 0 (router)
+   * - :doc:`slice-route <slice_route>` r2
+     - clean clone of 3f68133 (``make -k -j2 signoff``)
+     - sign-off
+     - 92.664 x 139.05
+     - 29,254
+     - 4,317
+     - +61.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

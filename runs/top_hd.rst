@@ -22,3 +22,58 @@ holds ``scan_en`` at 0::
 The patched database has not been routed, timed or signed off. 251 nets wait
 for the timing ECO's route, which passes a database through unchanged when
 it finds nothing to repair, so that case would leave them open.
+
+Run b: the revision top on run f3h, routed and signed off
+--------------------------------------------------------
+
+Run b takes run f3h's final database (the base top that signs off) through
+``make top-hd-functional`` and ``make top-hd`` (commit c31267f, in a
+development clone, ECO on 5 threads). The functional ECO found the same one
+endpoint and put in the same 27 cells, took out 11, and destroyed 143
+neighbour wires; 240 nets had no wire at the timing ECO's start, which now
+routes them rather than passing the database through::
+
+   [INFO FLW-0922] functional ECO: 27 cells added (13 revision buffers left out), 11 removed, 97 nets changed, 0 old wires and 143 neighbour wires destroyed
+   [INFO FLW-0961] ECO: 240 nets without a wire at the start
+   [INFO FLW-0986] ECO: 23 delay cells, 0 endpoints still under 5 ps of hold slack
+   [INFO FLW-0989] ECO: 740 nets to route again, 98 of them left alone by the global router
+   [INFO FLW-0983] ECO detailed route: 3080 s
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -11.6 ps, TNS -36.9 ps, 7 endpoints failing; hold WNS 14.8 ps, 0 failing; max slew 1, ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 158.7 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 3.5 ps, 0 failing; ...
+
+Sign-off (``signoff run signoff/top_hd.toml``, not recorded) passes
+``frozen`` (pins, pin order, outline and clock tree as run f3h's final
+database), ``equiv`` against the revision's synthesis, ``rtl``, ``lvs``,
+``ir``, ``power`` and ``clocks``, and fails on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - miss
+     - cause
+   * - slack
+     - setup -11.6 ps at SS on 7 endpoints, ``register_reset_n`` into the
+       offset gates' enables
+     - the timing ECO read the paths through the functional ECO's nets and
+       their rerouted neighbours on estimates; after the route an OAI21x1
+       drives 13.8 fF to ``g_slice[1]``'s enable at 133 ps of slew
+   * - electrical
+     - slew 325.8 ps at ``eco_hd_26/A`` at SS, limit 320 ps
+     - a net of the functional ECO, unrouted and so without parasitics when
+       the timing ECO read slew
+   * - bench, gatesim
+     - test ``registers``: CONFIG reads 0x412 where the case expects 0x402
+     - the copy's cases were the base's: the copy had been made again and
+       ``make hd-cases`` had not run (``make signoff`` now runs it first)
+   * - macros
+     - the slice's LEF differs from the one in the database: the
+       obstructions on M1 to M5 and the Vt layers end at y = 137.993 um in
+       the revision's abstract and 138.029 um in the base's
+     - the abstract draws each obstruction over the slice's own geometry,
+       which differs by 36 nm at the top row between the revisions; the
+       revision top keeps the base's master
+
+A second pass of the same ECO on run b's result (``eco2``) had stopped on
+a buffer name that the base's ECO had used, which the ECO's per-pass names
+now avoid (commit 5d881a7).
