@@ -81,7 +81,7 @@ Open:
 - The top from a clean clone. Run `top-route` r2 is the top part of the same
   `make -k -j2 signoff` as the slice's run r2: synthesis to detailed route
   from commit 3f68133; the clone was then moved to commit e6802ae for the
-  ECO onward (`make -k -j2 signoff -o signoff-slice`). REBUILD_RESULT
+  ECO onward (`make -k -j2 signoff -o signoff-slice`). Before its ECO, on extraction, it missed setup by 33.7 ps at SS on 19 endpoints and hold at FF on 19; the worst are input paths of `u_ingress` and `u_timebase`, whose registers are clocked about 100 ps before the ports' reference register and whose inputs carry up to eight of the flow's hold buffers, and `u_axil` to `u_registers` writes.
 - The high-dynamics top (run `top-hd` b, on run f3h) is routed but not
   signed off. Its `frozen` check passes (pins, pin order, outline and clock
   tree as run f3h's), and so do `equiv`, `rtl`, `lvs`, `ir` and `power`. It
