@@ -42,6 +42,7 @@ is `eco/hd/rtl.patch`.
 | hold, slice | met at the fast corner | +5.8 ps at FF (revision +4.2 ps) | `slice-route` r2, `slice-hd` a |
 | main clock, top | 1.0 GHz | +3.4 ps setup at SS, extracted | `top-route` f3h, sign-off `slack` |
 | hold, top | met at every corner | +4.8 ps at FF, +9.3 ps at TT, +11.6 ps at SS | `top-route` f3h, sign-off `slack` |
+| flat timing, top with slices | met | setup +3.4 ps at SS, hold +4.8 ps at FF; through the slice pins +458.8 and +9.2 ps | `top-route` f3h, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps (revision 30,666 and 33,190) | sign-off `size`, `make check-targets-slice` |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um; 51.1% base, 55.3% revision | `slice-route` r2, `slice-hd` a |
@@ -62,7 +63,10 @@ is frozen; the bit-exact model; both benches with coverage and the mutant bars
 in CI, on both revisions; the four-state run; the slice from a clean clone to
 GDS and hand-off views, signed off (`SIGNOFF PASS slice: 28 passed`, run
 `slice-route` r2); the top signed off on run f3h
-(`SIGNOFF PASS top: 29 passed`, `runs/top_route/signoff_f3h.txt`, recorded);
+(`SIGNOFF PASS top: 29 passed`, `runs/top_route/signoff_f3h.txt`, recorded),
+with flat timing of the top and its eight slices met (setup +3.4 ps at SS,
+hold +4.8 ps at FF, the slice pins +458.8 and +9.2 ps;
+`runs/top_route/checks_f3h.txt`);
 the high-dynamics revision's patch, model and tests (`make hd-tree`,
 `hd-bench`, `hd-coverage`, `hd-mutants`), and its slice routed on the frozen
 outline with its pins, pin order and outline held to the base slice by
