@@ -41,10 +41,11 @@ routes them rather than passing the database through::
    [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -11.6 ps, TNS -36.9 ps, 7 endpoints failing; hold WNS 14.8 ps, 0 failing; max slew 1, ...
    [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 158.7 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 3.5 ps, 0 failing; ...
 
-Sign-off (``signoff run signoff/top_hd.toml``, not recorded) passes
+Sign-off (``signoff run signoff/top_hd.toml -j 4``, not recorded) ends
+``SIGNOFF FAIL top_hd: 22 passed``. It passes
 ``frozen`` (pins, pin order, outline and clock tree as run f3h's final
 database), ``equiv`` against the revision's synthesis, ``rtl``, ``lvs``,
-``ir``, ``power`` and ``clocks``, and fails on:
+``ir``, ``power``, ``clocks`` and ``drc``, and fails on:
 
 .. list-table::
    :header-rows: 1
@@ -62,10 +63,15 @@ database), ``equiv`` against the revision's synthesis, ``rtl``, ``lvs``,
      - slew 325.8 ps at ``eco_hd_26/A`` at SS, limit 320 ps
      - a net of the functional ECO, unrouted and so without parasitics when
        the timing ECO read slew
-   * - bench, gatesim
+   * - bench, gatesim, coverage, mutants
      - test ``registers``: CONFIG reads 0x412 where the case expects 0x402
      - the copy's cases were the base's: the copy had been made again and
        ``make hd-cases`` had not run (``make signoff`` now runs it first)
+   * - levels
+     - ``build/signoff_slice_hd/report.json`` says FAIL
+     - that folder held run slice-hd a's sign-off without ``--record``,
+       which fails only on its record; the recorded pass was written to
+       another folder
    * - macros
      - the slice's LEF differs from the one in the database: the
        obstructions on M1 to M5 and the Vt layers end at y = 137.993 um in
