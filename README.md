@@ -84,11 +84,22 @@ undoes any change that does not gain on the estimates
 Open:
 - The top from a clean clone. Run `top-route` r2 is the top part of the same
   `make -k -j2 signoff` as the slice's run r2: synthesis to detailed route
-  from commit 3f68133; the clone was then moved to commit e6802ae for the
-  ECO onward (`make -k -j2 signoff -o signoff-slice`). Before its ECO, on extraction, it missed setup by 33.7 ps at SS on 19 endpoints and hold at FF on 19; the worst are input paths of `u_ingress` and `u_timebase`, whose registers are clocked about 100 ps before the ports' reference register and whose inputs carry up to eight of the flow's hold buffers, and `u_axil` to `u_registers` writes.
+  from commit 3f68133, then the ECO onward from a later commit. Before its
+  ECO it missed setup by 33.7 ps at SS on 19 endpoints and hold at FF on 19
+  (the ECO's reading): input paths of `u_ingress` and `u_timebase`, whose
+  registers are clocked about 100 ps before the ports' reference register
+  and whose inputs carry up to eight of the flow's hold buffers, and
+  `u_axil` to `u_registers` writes. Its first ECO was killed for memory;
+  rerun with the rules of commit 5d881a7 ends, on its own extraction after
+  the route, at setup -22.4 ps at SS on 21 endpoints (TNS -156.5 ps) and
+  hold +4.4 ps at FF, where its estimate before the route had read -7.8 ps
+  on 4. It has not been signed off. Run f3h, which signs off, is not a
+  clean rebuild: its placement and clock tree are run e's (flow of commit
+  d6e24a7), and its route ran on 12 threads where the make default is 8.
 - The high-dynamics top (run `top-hd` b, on run f3h) is routed but not
   signed off. Its `frozen` check passes (pins, pin order, outline and clock
-  tree as run f3h's), and so do `equiv`, `rtl`, `lvs`, `ir` and `power`. It
+  tree as run f3h's), and so do `equiv`, `rtl`, `lvs`, `drc`, `ir` and
+  `power`. It
   misses setup by 11.6 ps on 7 offset-gate enables and slew by 5.8 ps on one
   net of its functional ECO; its bench ran on the base's cases (a missing
   make dependency, now fixed); and its slice LEF's obstructions end 36 nm
