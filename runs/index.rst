@@ -431,6 +431,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +5.8 (FF)
      - 0
      - 0
+   * - :doc:`top-route <top_route>` r2
+     - clean clone of 3f68133 to detailed route; ECO of commit 22cecee (rules of 5d881a7)
+     - ECO, GDS; not signed off
+     - 451.656 x 300.1
+     - 
+     - 
+     - -22.4 (ECO's extraction, SS, 21 endpoints)
+     - -156.5
+     - +4.4 (FF, ECO's reading)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

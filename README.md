@@ -90,7 +90,7 @@ Open:
   registers are clocked about 100 ps before the ports' reference register
   and whose inputs carry up to eight of the flow's hold buffers, and
   `u_axil` to `u_registers` writes. Its first ECO was killed for memory;
-  rerun with the rules of commit 5d881a7 ends, on its own extraction after
+  the rerun with the rules of commit 5d881a7 ends, on its own extraction after
   the route, at setup -22.4 ps at SS on 21 endpoints (TNS -156.5 ps) and
   hold +4.4 ps at FF, where its estimate before the route had read -7.8 ps
   on 4. It has not been signed off. Run f3h, which signs off, is not a
