@@ -80,13 +80,9 @@ set first {}
 for {set ::setup_round 0} {$::setup_round < 2} {incr ::setup_round} {
   # names first: an edit frees the paths that the search returned
   set ends {}
-  set found 0
-  foreach path [find_timing_paths -path_delay max -scenes $slow -slack_max [expr {$::env(TOP_ECO_SETUP_MARGIN) + [port_span]}] \
-                  -group_path_count 200 -endpoint_path_count 4] {
-    if {[port_slack $path max $slow] >= $::env(TOP_ECO_SETUP_MARGIN)} continue
-    set endpoint [get_full_name [get_property $path endpoint]]
-    if {$endpoint in $ends} continue
-    incr found
+  set under [port_endpoints max $slow $::env(TOP_ECO_SETUP_MARGIN) 200]
+  set found [dict size $under]
+  foreach endpoint [dict keys $under] {
     if {$::setup_round == 0} {
       dict set first $endpoint 1
     }
@@ -101,7 +97,7 @@ for {set ::setup_round 0} {$::setup_round < 2} {incr ::setup_round} {
   utl::info FLW 965 "ECO setup: round $::setup_round, $found endpoints under the margin, $fixed of [llength $ends] changed"
   if {$fixed == 0} break
 }
-utl::info FLW 996 "ECO: $::setup_count buffers on paths that miss setup"
+utl::info FLW 996 "ECO: $::setup_count changes on paths that miss setup"
 step_done "setup buffers"
 
 # Hold, in up to four rounds

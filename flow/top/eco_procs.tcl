@@ -34,22 +34,15 @@ proc report_figures {stage} {
   set total 0
   set span [port_span]
   foreach corner [sta::scenes] {
-    set name $corner
     set worst {}
     foreach kind {max min} {
-      set ends {}
-      foreach path [find_timing_paths -path_delay $kind -scenes $corner -slack_max $span \
-                      -group_path_count 100000 -endpoint_path_count 4] {
-        set slack [port_slack $path $kind $name]
-        set pin [get_full_name [get_property $path endpoint]]
-        if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
-          dict set ends $pin $slack
-        }
-      }
+      set ends [port_endpoints $kind $corner $span 100000]
       set failing [lmap slack [dict values $ends] {expr {$slack < 0 ? $slack : [continue]}}]
       # the worst path as a report gives it: after an undone change,
       # worst_slack_scene read -744 ps at FF where no path was under 132
-      set least [get_property [lindex [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1] 0] slack]
+      set least [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1] {
+        get_property $path slack
+      }]]
       if {[dict size $ends]} {
         set least [tcl::mathfunc::min {*}[dict values $ends]]
       }
@@ -69,7 +62,7 @@ proc report_figures {stage} {
     lassign [dict get $worst max] setup_wns setup_tns setup
     lassign [dict get $worst min] hold_wns hold_tns hold
     utl::info FLW 980 [format "%s, %s, ports as sign-off reads them: setup WNS %.1f ps, TNS %.1f ps, %d endpoints failing;\
-      hold WNS %.1f ps, %d failing; max slew %d, max capacitance %d, max fanout %d" $stage $name \
+      hold WNS %.1f ps, %d failing; max slew %d, max capacitance %d, max fanout %d" $stage $corner \
       $setup_wns $setup_tns $setup $hold_wns $hold \
       [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
     incr total [expr {$setup + [tcl::mathop::+ {*}[dict values $counts]]}]
@@ -152,19 +145,28 @@ proc port_span {} {
   return $span
 }
 
-# Endpoints under the hold margin at any corner as sign-off reads them, each
-# with its worst slack. Four paths an endpoint, so that a port path behind a
-# worse internal one is still read.
+# Endpoints under limit ps at one corner as sign-off reads them, each with
+# its worst slack, the worst first. Four paths an endpoint, so that a port
+# path behind a worse internal one is still read.
+proc port_endpoints {kind corner limit path_count} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay $kind -scenes $corner -slack_max [expr {$limit + [port_span]}] \
+                  -group_path_count $path_count -endpoint_path_count 4] {
+    set slack [port_slack $path $kind $corner]
+    if {$slack >= $limit} continue
+    set pin [get_full_name [get_property $path endpoint]]
+    if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+
+# Endpoints under the hold margin at any corner, each with its worst slack
 proc port_short_endpoints {margin path_count} {
   set ends {}
-  set reach [expr {$margin + [port_span]}]
   foreach corner [sta::scenes] {
-    set name $corner
-    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $reach \
-                    -group_path_count $path_count -endpoint_path_count 4] {
-      set slack [port_slack $path min $name]
-      if {$slack >= $margin} continue
-      set pin [get_full_name [get_property $path endpoint]]
+    dict for {pin slack} [port_endpoints min $corner $margin $path_count] {
       if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
         dict set ends $pin $slack
       }

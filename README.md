@@ -103,7 +103,9 @@ Open:
   misses setup by 11.6 ps on 7 offset-gate enables and slew by 5.8 ps on one
   net of its functional ECO; its bench ran on the base's cases (a missing
   make dependency, now fixed); and its slice LEF's obstructions end 36 nm
-  lower than the base's, which its database keeps (`runs/top_hd.rst`). The
+  lower than the base's, which its database keeps (`runs/top_hd.rst`; the
+  setup, slew and LEF misses are rows of `signoff/pending`; the bench and
+  `levels` failures came from that run's inputs, not the design). The
   fix for the last is an abstract whose obstructions cover the slice's core
   whatever its contents, the same in both revisions; it changes the base
   views too, so the base top is built again with it.
