@@ -103,7 +103,21 @@ top-final: $(TOP_RESULTS)/6_final.gds
 # results are the top's final ones.
 TOP_ECO = $(TOP_BUILD)/eco
 TOP_FINAL = $(TOP_ECO)/results
-TOP_ECO_DIRS = LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports OBJECTS_DIR=$(TOP_ECO)/objects
+# Both revisions' ECO: $(1) the routed results it starts from, $(2) its
+# folder, $(3) the slice views
+top_eco_dirs = LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects
+define top_eco
+	mkdir -p $(2)/results $(2)/logs $(2)/reports $(2)/objects
+	rm -f $(2)/results/6_1_fill.odb $(2)/results/6_1_fill.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco \
+		RESULTS_DIR=$(1) $(call top_eco_dirs,$(1),$(2)) TOP_SLICE_VIEWS=$(3) \
+		TOP_ECO_RESULTS=$(2)/results $(foreach name,$(TOP_ECO_SETTINGS),$(name)=$($(name))) > /dev/null
+	test -s $(2)/results/6_1_fill.odb
+endef
+define top_eco_final
+	cp $(2)/results/6_1_fill.sdc $(2)/results/6_final.sdc
+	$(TOP_ORFS) RESULTS_DIR=$(2)/results $(call top_eco_dirs,$(1),$(2)) TOP_SLICE_VIEWS=$(3) do-6_report do-gds
+endef
 TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 # buffers beside loads over 90% of the slew limit
 TOP_ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
@@ -118,15 +132,10 @@ TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_STRONG_CELL TOP_
 # The stamp takes in this file too, for the settings above.
 $(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
 		top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))
-	mkdir -p $(TOP_FINAL) $(TOP_ECO)/logs $(TOP_ECO)/reports $(TOP_ECO)/objects
-	rm -f $@ $(TOP_FINAL)/6_1_fill.sdc
-	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_THREADS) run RUN_SCRIPT=$(TOP_ROOT)/flow/top/eco.tcl RUN_LOG_NAME_STEM=eco $(TOP_ECO_DIRS) \
-		TOP_ECO_RESULTS=$(TOP_FINAL) $(foreach name,$(TOP_ECO_SETTINGS),$(name)=$($(name))) > /dev/null
-	test -s $@
+	$(call top_eco,$(TOP_RESULTS),$(TOP_ECO),$(TOP_SLICE_VIEWS))
 
 $(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_1_fill.odb $(TOP_STAMPS)/final
-	cp $(TOP_FINAL)/6_1_fill.sdc $(TOP_FINAL)/6_final.sdc
-	$(TOP_ORFS) RESULTS_DIR=$(TOP_FINAL) $(TOP_ECO_DIRS) do-6_report do-gds
+	$(call top_eco_final,$(TOP_RESULTS),$(TOP_ECO),$(TOP_SLICE_VIEWS))
 top-eco: $(TOP_FINAL)/6_final.gds
 
 # Hand-off views of the top after its ECO, one session a corner
