@@ -94,5 +94,5 @@ puts -nonewline $stream $model
 close $stream
 
 if {$role eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $out/csyn_slice.lef
+  write_slice_lef $out/csyn_slice.lef
 }

@@ -31,5 +31,5 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name csyn_slice_$role -cell_name csyn_slice $out/csyn_slice_$role.lib
 if {$role eq "typical"} {
-  write_abstract_lef -bloat_occupied_layers $out/csyn_slice.lef
+  write_slice_lef $out/csyn_slice.lef
 }
