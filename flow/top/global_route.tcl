@@ -43,6 +43,26 @@ proc report_repair {stage} {
 # SS (run f, first attempt); the repairs' incremental routes left no
 # overflow there, and now stand.
 full_route congestion_clock.rpt
+
+# Port reference
+#
+# The constraints take as the ports' reference the register nearest the
+# clock's mean arrival when they are read; the clock-tree stage read them on
+# placement estimates, before the balance above moved the tree. On run
+# top-route r2 that register (g_stage[3].copy[115]) sat 36.3 ps before the
+# mean at SS on the route's extraction, so the repairs here read every input
+# path 36 ps early and every output path 36 ps late: up to eight hold
+# buffers went onto input paths, and jtx_frame_start missed setup by 37.9 ps
+# on extraction. The constraints are read again on the global route, as
+# sign-off and the ECO read them on their extraction.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  regexp {^([^,]+),(.*)$} $key -> clock pin
+  utl::info FLW 939 "port reference: $clock at $pin, [join [lmap corner [sta::scenes] {
+    format {%s mean %.1f ps} $corner [mean_clock_arrival $clock $corner]}] {, }]"
+}
 report_repair "after clock balance"
 
 # Slice outputs to ports: one driver beside the slice pin (port_paths.tcl)
@@ -69,10 +89,13 @@ report_repair "after timing repair"
 # The second legalization and route moved cells in the center channel again
 # (819 released around 19 new cells in run d), and a fresh estimate then
 # found nets of 700 ps slew and setup at -167 ps. One more slew and setup
-# repair follows on those routes.
+# repair follows on those routes, and hold last: run r2 left this step at
+# hold -20.8 ps at SS and -25.3 at FF, with no repair after it. The hold
+# repair keeps the setup slack (repair_timing does not trade it away).
 set before [instance_state]
 repair_design_helper
 repair_timing_helper -setup
+repair_timing_helper -hold
 legalize_and_route $before $clock_cells congestion_repair_final.rpt
 report_repair "after the second repair"
 
