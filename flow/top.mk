@@ -99,12 +99,19 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call stamp,$(TOP_STAMPS
 	$(TOP_ORFS) do-gds
 top-final: $(TOP_RESULTS)/6_final.gds
 
-# Timing ECO on the routed top, then the final report and GDS again. Its
-# results are the top's final ones.
+# Timing ECO on the routed top in two passes, each followed by the final
+# report and GDS. The first pass times the nets that it changes or routes
+# again on placement estimates, which read 10 to 15 ps optimistic on run
+# top-route r2 (-7.8 ps before its route, -22.4 after) and hid the revision
+# top's -11.6 ps (run top-hd b). The second pass starts from the first's
+# routed database and reads those paths on its extraction; where nothing is
+# left to change, the database passes through. Its results are the top's
+# final ones.
+TOP_ECO_FIRST = $(TOP_BUILD)/eco_first
 TOP_ECO = $(TOP_BUILD)/eco
 TOP_FINAL = $(TOP_ECO)/results
-# Both revisions' ECO: $(1) the routed results it starts from, $(2) its
-# folder, $(3) the slice views
+# Both revisions' ECO passes: $(1) the routed results it starts from, $(2)
+# its folder, $(3) the slice views
 top_eco_dirs = LOG_DIR=$(2)/logs REPORTS_DIR=$(2)/reports OBJECTS_DIR=$(2)/objects
 define top_eco
 	mkdir -p $(2)/results $(2)/logs $(2)/reports $(2)/objects
@@ -113,8 +120,6 @@ define top_eco
 		RESULTS_DIR=$(1) $(call top_eco_dirs,$(1),$(2)) TOP_SLICE_VIEWS=$(3) \
 		TOP_ECO_RESULTS=$(2)/results $(foreach name,$(TOP_ECO_SETTINGS),$(name)=$($(name))) > /dev/null
 	test -s $(2)/results/6_1_fill.odb
-endef
-define top_eco_final
 	cp $(2)/results/6_1_fill.sdc $(2)/results/6_final.sdc
 	$(TOP_ORFS) RESULTS_DIR=$(2)/results $(call top_eco_dirs,$(1),$(2)) TOP_SLICE_VIEWS=$(3) do-6_report do-gds
 endef
@@ -130,12 +135,12 @@ TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_THREADS ?= 7
 TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_STRONG_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN
 # The stamp takes in this file too, for the settings above.
-$(TOP_FINAL)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(call stamp,$(TOP_STAMPS)/eco,$(call top_sources,\
-		top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))
-	$(call top_eco,$(TOP_RESULTS),$(TOP_ECO),$(TOP_SLICE_VIEWS))
+$(TOP_ECO_FIRST)/results/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/final $(call stamp,$(TOP_STAMPS)/eco,\
+		$(call top_sources,top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))
+	$(call top_eco,$(TOP_RESULTS),$(TOP_ECO_FIRST),$(TOP_SLICE_VIEWS))
 
-$(TOP_FINAL)/6_final.gds: $(TOP_FINAL)/6_1_fill.odb $(TOP_STAMPS)/final
-	$(call top_eco_final,$(TOP_RESULTS),$(TOP_ECO),$(TOP_SLICE_VIEWS))
+$(TOP_FINAL)/6_final.gds: $(TOP_ECO_FIRST)/results/6_final.gds
+	$(call top_eco,$(TOP_ECO_FIRST)/results,$(TOP_ECO),$(TOP_SLICE_VIEWS))
 top-eco: $(TOP_FINAL)/6_final.gds
 
 # Hand-off views of the top after its ECO, one session a corner
