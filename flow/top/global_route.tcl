@@ -75,6 +75,24 @@ estimate_global_route
 utl::info FLW 966 "port drivers: $replaced chains from slice outputs replaced"
 report_repair "after port drivers"
 
+# Port nets
+#
+# The hold repair buffers a net at its driver. On an input port's net that
+# put a BUFx2 at the port, in front of the net's long wire, and the slew
+# repair chained two wire buffers behind it: scan_in[26] to
+# u_slice2/scan_in[2] went from 90 ps of path on run f3 to 321 ps, and
+# missed setup by 44.8 ps at SS, in a trial of this stage on run r2's tree.
+# The ports' nets are held through the repairs, so that a hold buffer goes on
+# the next net, by its load, and let go after them.
+set port_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isDoNotTouch]} continue
+  $net setDoNotTouch 1
+  lappend port_nets $net
+}
+utl::info FLW 936 "port nets: [llength $port_nets] held through the repairs"
+
 set before [instance_state]
 repair_design_helper
 legalize_and_route $before $clock_cells congestion_repair_design.rpt
@@ -98,6 +116,9 @@ repair_timing_helper -setup
 repair_timing_helper -hold
 legalize_and_route $before $clock_cells congestion_repair_final.rpt
 report_repair "after the second repair"
+foreach net $port_nets {
+  $net setDoNotTouch 0
+}
 
 # Clock after the repairs, as the detailed route will take it
 set plan [slow_clock_sinks $::env(TOP_CLOCK_SLEW_LIMIT)]
