@@ -120,6 +120,13 @@ foreach net $port_nets {
   $net setDoNotTouch 0
 }
 
+# The worst endpoints as the detailed route will start, for the run record
+set slow [lindex [sta::scenes] 0]
+foreach path [find_timing_paths -path_delay max -scenes $slow -group_path_count 30 -endpoint_path_count 1 -slack_max 0.0] {
+  utl::info FLW 935 [format "global route, %s: %.1f ps, %s to %s" $slow [sta::time_sta_ui [get_property $path slack]] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # Clock after the repairs, as the detailed route will take it
 set plan [slow_clock_sinks $::env(TOP_CLOCK_SLEW_LIMIT)]
 if {[llength $plan]} {
