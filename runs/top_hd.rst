@@ -83,3 +83,26 @@ database), ``equiv`` against the revision's synthesis, ``rtl``, ``lvs``,
 A second pass of the same ECO on run b's result (``eco2``) had stopped on
 a buffer name that the base's ECO had used, which the ECO's per-pass names
 now avoid (commit 5d881a7).
+
+Second and third passes on run b
+--------------------------------
+
+The second pass of the timing ECO (commit 7d15d23, 4 threads) on run b's
+routed result, read on its own extraction::
+
+   [INFO FLW-0980] before, slow, ports as sign-off reads them: setup WNS -11.6 ps, TNS -36.9 ps, 7 endpoints failing; hold WNS 10.0 ps, 0 failing; max slew 1, ...
+   [INFO FLW-0965] ECO setup: round 0, 12 endpoints under the margin, 8 of 12 changed
+   [INFO FLW-0986] ECO: 8 delay cells, 0 endpoints still under 5 ps of hold slack
+   [INFO FLW-0989] ECO: 483 nets to route again, 93 of them left alone by the global router
+   [INFO FLW-0991] ECO: router DRC count 0, 0 antenna violations after 0 repair rounds
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -1.8 ps, TNS -1.8 ps, 1 endpoints failing; hold WNS 10.6 ps, 0 failing; max slew 0, ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 130.4 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 5.0 ps, 0 failing; max slew 0, ...
+
+Its reading before the edits equals sign-off's (-11.6 ps on 7 endpoints,
+one slew), so the second pass sees what the first timed on estimates; the
+route of its 483 nets took 71 minutes and left setup 1.8 ps short on one
+endpoint. The make now runs two passes at each revision (commit 132b39e).
+A trial first estimated the nets that the functional ECO leaves open from
+placement under the extraction: its reading before the edits was the same
+(+5.6 ps at SS), and the ECO then stopped in its setup step (EST-0104,
+inconsistent parasitics state), so that change was not kept.
