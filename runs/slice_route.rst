@@ -412,3 +412,22 @@ synthesis; it took from 00:15 to 01:13 on 8 threads and ends
 +61.6 ps at SS, hold +5.8 ps at FF, 19.9 mW, 29,254 placed cells, clock slew
 40.9 ps, static drop 0.25%, DRC clean. Its own checks ran in the same make
 after the top (:doc:`top_route`, run r2).
+
+Run r3: the slice with the outline-wide LEF obstructions
+--------------------------------------------------------
+
+Run r3 is the slice part of ``make -k signoff-slice`` in a fresh clone of
+commit b6f37f6 (``build/`` linked to an empty folder), the commit that draws
+the LEF abstract's obstructions over the whole outline (0, 0 to 92.664,
+139.05 um on M1 to M5 and the Vt layers) in place of the tool's per-layer
+boxes, so that both revisions' abstracts are the same file. It ran from
+06:28 to 07:35 on 8 threads, and a later ``make -k -j2 signoff`` from
+commit c21eb7e, whose slice inputs are the same, ran its sign-off again::
+
+   SIGNOFF PASS slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are run r2's to the last digit (setup +61.6 ps at SS, hold
++5.8 ps at FF, 19.9 mW, 29,254 placed cells, clock slew 40.9 ps, static drop
+0.25%), so ``runs/signoff.csv`` took no new row. The abstract written from
+run r3 and from run slice-hd a's final database (a session of each on the
+same script) are the same file.
