@@ -428,6 +428,6 @@ commit c21eb7e, whose slice inputs are the same, ran its sign-off again::
 
 Its figures are run r2's to the last digit (setup +61.6 ps at SS, hold
 +5.8 ps at FF, 19.9 mW, 29,254 placed cells, clock slew 40.9 ps, static drop
-0.25%), so ``runs/signoff.csv`` took no new row. The abstract written from
-run r3 and from run slice-hd a's final database (a session of each on the
-same script) are the same file.
+0.25%), so ``runs/signoff.csv`` took no new row. Run r3's abstract is the
+same file as the one that the same procedure writes, each in a session of
+its own, from run slice-hd a's final database (compared with ``diff``).
