@@ -123,7 +123,7 @@ foreach net $port_nets {
 # The worst endpoints as the detailed route will start, for the run record
 set slow [lindex [sta::scenes] 0]
 foreach path [find_timing_paths -path_delay max -scenes $slow -group_path_count 30 -endpoint_path_count 1 -slack_max 0.0] {
-  utl::info FLW 935 [format "global route, %s: %.1f ps, %s to %s" $slow [sta::time_sta_ui [get_property $path slack]] \
+  utl::info FLW 935 [format "global route, %s: %.1f ps, %s to %s" $slow [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
