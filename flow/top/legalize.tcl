@@ -21,9 +21,14 @@ proc instance_state {} {
 
 # Every other placed cell is LOCKED around detailed_placement and PLACED
 # again after it, so that the wires of cells that the repair left alone stay
-# valid. Where a new cell finds no room (DPL-0036), the placed cells within
-# 4 um of it are released too, then within 8 and 16 um. Cells in keep are
-# never released. Returns the number of cells legalized.
+# valid. A changed cell moves at most 5 um: unbounded, the legalization after
+# the global route's first timing repair moved its cells by up to 25.6 um
+# (6,942 um in all, 3% more wire), and the second repair's moves took the
+# gain bus's clock-gate enables from met to -113.2 ps at SS (trial g3 on run
+# r2's tree). Where a cell finds no room (DPL-0036), the placed cells within
+# 4 um of it are released too, then within 8 and 16 um; a fourth attempt
+# lifts the bound. Cells in keep are never released. Returns the number of
+# cells legalized.
 proc legalize_changed {before keep} {
   set block [ord::get_db_block]
   set locked {}
@@ -43,18 +48,19 @@ proc legalize_changed {before keep} {
   }
   set micron [$block getDbUnitsPerMicron]
   for {set attempt 0} {1} {incr attempt} {
+    set bound [expr {$attempt < 3 ? {-max_displacement 5} : {}}]
     utl::teeStringBegin
-    set failed [catch {detailed_placement} message]
+    set failed [catch {detailed_placement {*}$bound} message]
     set text [utl::teeStringEnd]
     if {!$failed} break
     set stuck [regexp -all -inline {DPL-0035\]\s+(\S+)} $text]
-    if {$attempt == 3 || ![llength $stuck]} {
+    if {$attempt == 4 || ![llength $stuck]} {
       foreach inst $locked {
         $inst setPlacementStatus PLACED
       }
       error $message
     }
-    set radius [expr {4 * $micron << $attempt}]
+    set radius [expr {4 * $micron << min($attempt, 2)}]
     set released 0
     foreach {match name} $stuck {
       set box [[$block findInst $name] getBBox]
