@@ -61,3 +61,19 @@ Sign-off (``signoff run signoff/slice_hd.toml``) passes every check but
 check fails on utilization: 55.3% against its range of 47 to 55%, where the
 requirement gives 55% for the revision. The miss is 0.3 points and is listed
 in the README.
+
+Run b: the revision slice from a clean clone
+--------------------------------------------
+
+Run b is the revision slice's part of ``make -k -j2 signoff`` in the clean
+clone of run slice-route r3, moved to commit c21eb7e (the revision's slice
+inputs are those of run a; the abstract is drawn over the whole outline).
+It ran the patched copy, the slice flow on it, its views and its sign-off,
+07:46 to 09:33 on 8 threads beside the top::
+
+   SIGNOFF PASS slice_hd: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` passes against run r3's final database, and the figures are run
+a's: setup +78.0 ps at SS, hold +4.2 ps at FF, clock slew 49.7 ps, static
+drop 0.32%, 21.0 mW, 31,690 placed cells. Its LEF abstract is the same file
+as run r3's, so the revision top's ``macros`` check compares equal masters.
