@@ -442,6 +442,50 @@ hold at the fast corner, and their DRC is the router's count.
      - +4.4 (FF, ECO's reading)
      - 0
      - 0 (router)
+   * - :doc:`slice-route <slice_route>` r3
+     - clean clone of b6f37f6, LEF obstructions over the outline
+     - sign-off
+     - 92.664 x 139.05
+     - 29,254
+     - 4,317
+     - +61.6
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+   * - :doc:`slice-hd <slice_hd>` b
+     - clean clone of c21eb7e, revision patch
+     - sign-off, ``frozen`` passes
+     - 92.664 x 139.05
+     - 31,690
+     - 
+     - +78.0
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+   * - :doc:`top-route <top_route>` g1 to g4
+     - global-route stage alone on run r2's tree, commits 3aaefe5 to 4eaf7c4
+     - global route
+     - 451.656 x 300.1
+     - 
+     - 
+     - -80.6, -113.2, -113.2, 0.0 (flow, sign-off reference)
+     - -235.0 to 0.0
+     - +3.1 (FF, flow)
+     - not read
+     - not run
+   * - :doc:`top-hd <top_hd>` b, passes 2 and 3
+     - second and third timing ECO passes on run b (commit 7d15d23)
+     - ECO; not signed off
+     - 451.656 x 300.1
+     - 
+     - 
+     - -1.8 (ECO's extraction, SS, 1 endpoint)
+     - -1.8
+     - +5.0 (FF, ECO's reading)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.
