@@ -481,9 +481,9 @@ hold at the fast corner, and their DRC is the router's count.
      - 451.656 x 300.1
      - 
      - 
-     - -1.8 (ECO's extraction, SS, 1 endpoint)
-     - -1.8
-     - +5.0 (FF, ECO's reading)
+     - -1.8, then -0.7 (ECO's extraction, SS, 1 endpoint)
+     - -0.7
+     - +4.9 (FF, ECO's reading)
      - 0
      - 0 (router)
 

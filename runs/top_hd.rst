@@ -106,3 +106,20 @@ A trial first estimated the nets that the functional ECO leaves open from
 placement under the extraction: its reading before the edits was the same
 (+5.6 ps at SS), and the ECO then stopped in its setup step (EST-0104,
 inconsistent parasitics state), so that change was not kept.
+
+The third pass (4 threads) on the second's result read the one endpoint,
+``u_sample_path.u_gain_bus.g_stage[7].u_clock_gate.u_icg/ENA`` at -1.8 ps,
+behind the gain bus's ten-level enable logic (``runs/top_route.rst``, trial
+g3). Its two tries, a buffer on a long wire of that path and of the
+``g_stage[6]`` enable's, read -11.5 and -2.0 ps after and were undone; it
+added three delay cells for hold at FF (4.9 ps, under its 5 ps margin) and
+routed 82 nets again in 77 minutes::
+
+   [INFO FLW-0960] ECO setup: eco3_setup_r0_n0_ undone, -1.8 ps before and -11.5 ps after
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -0.7 ps, TNS -0.7 ps, 1 endpoints failing; hold WNS 10.3 ps, 0 failing; max slew 0, ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 130.4 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 4.9 ps, 0 failing; max slew 0, ...
+
+The ECO inserts cells and resizes none, so a path whose stages are all
+short has nothing left for it; these passes ran on run f3h, whose abstract
+the revision no longer matches, and the revision top is to be built again
+on the clean base.
