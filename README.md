@@ -25,27 +25,28 @@ transport pins on the east edge.
 
 ## Targets and results
 
-Figures are from the runs named. The slice is run `slice-route` r2, the
-slice part of `make -k -j2 signoff` in a clean clone of commit 3f68133,
-which repeated runs r and e to the last figure. The top is run `top-route`
-f3h: run e's placement and clock tree (flow of commit d6e24a7), the global
-and detailed route of run f3 (commit b1ac0fc) on run r's views, and the ECO
-of commit 3520205. The high-dynamics slice is run `slice-hd` a (commit
-c04b13c). The run table is in `runs/index.rst` and sign-off's figures in
-`runs/signoff.csv`. The RTL is frozen at commit f644ea2; the revision's RTL
-is `eco/hd/rtl.patch`.
+Figures are from the runs named. The slice is run `slice-route` r3, the
+slice part of `make -k signoff` in a clean clone of commit b6f37f6, which
+repeats runs r2, r and e to the last figure with the LEF abstract drawn over
+the whole outline. The top is run `top-route` f3h: run e's placement and
+clock tree (flow of commit d6e24a7), the global and detailed route of run
+f3 (commit b1ac0fc) on run r's views, and the ECO of commit 3520205. The
+high-dynamics slice is run `slice-hd` b, the same clean clone moved to
+commit c21eb7e, which repeats run a's figures. The run table is in
+`runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
+frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
 | target | specification | measured | run or check |
 |---|---|---|---|
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle, in both revisions | bench `workload` |
-| main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup (revision +78.0 ps), extracted | `slice-route` r2, `slice-hd` a, sign-off `slack` |
-| hold, slice | met at the fast corner | +5.8 ps at FF (revision +4.2 ps) | `slice-route` r2, `slice-hd` a |
+| main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup (revision +78.0 ps), extracted | `slice-route` r3, `slice-hd` b, sign-off `slack` |
+| hold, slice | met at the fast corner | +5.8 ps at FF (revision +4.2 ps) | `slice-route` r3, `slice-hd` b |
 | main clock, top | 1.0 GHz | +3.4 ps setup at SS, extracted | `top-route` f3h, sign-off `slack` |
 | hold, top | met at every corner | +4.8 ps at FF, +9.3 ps at TT, +11.6 ps at SS | `top-route` f3h, sign-off `slack` |
 | flat timing, top with slices | met | setup +3.4 ps at SS, hold +4.8 ps at FF; through the slice pins +458.8 and +9.2 ps | `top-route` f3h, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps (revision 30,666 and 33,190) | sign-off `size`, `make check-targets-slice` |
-| slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um; 51.1% base, 55.3% revision | `slice-route` r2, `slice-hd` a |
+| slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um; 51.1% base, 55.3% revision | `slice-route` r3, `slice-hd` b |
 | top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels; 241,077 cells in all levels | `flow/top/config.mk`, sign-off `levels` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | bench, `make check-latency` |
 | SLVT share | at most 25% | slice 8.9% (revision 10.3%), top 5.1% (run f3h) | `make check-targets-slice`, `check-targets-top` |
@@ -62,57 +63,60 @@ Closed: the specification, the review table and the RTL of both levels, which
 is frozen; the bit-exact model; both benches with coverage and the mutant bars
 in CI, on both revisions; the four-state run; the slice from a clean clone to
 GDS and hand-off views, signed off (`SIGNOFF PASS slice: 28 passed`, run
-`slice-route` r2); the top signed off on run f3h
+`slice-route` r3); the top signed off on run f3h
 (`SIGNOFF PASS top: 29 passed`, `runs/top_route/signoff_f3h.txt`, recorded),
 with flat timing of the top and its eight slices met (setup +3.4 ps at SS,
 hold +4.8 ps at FF, the slice pins +458.8 and +9.2 ps;
 `runs/top_route/checks_f3h.txt`);
 the high-dynamics revision's patch, model and tests (`make hd-tree`,
-`hd-bench`, `hd-coverage`, `hd-mutants`), and its slice routed on the frozen
-outline with its pins, pin order and outline held to the base slice by
-sign-off's `frozen` check (run `slice-hd` a).
+`hd-bench`, `hd-coverage`, `hd-mutants`), and its slice from the same clean
+clone, signed off on the frozen outline with its pins, pin order and
+outline held to the base slice by sign-off's `frozen` check
+(`SIGNOFF PASS slice_hd: 29 passed`, run `slice-hd` b). Both slices'
+LEF abstracts are one file: every obstruction covers the whole outline
+(`write_slice_lef`), where the tool's boxes had followed each route.
 
+The top's global-route stage reads the constraints again after its clock
+balance, so that its repairs count the port budgets from the register
+nearest the mean on the global route, as sign-off does on its extraction
+(the tree stage's choice sat 36.3 ps before the mean on run r2's route). It
+holds the ports' nets through the repairs, and its legalization moves a
+changed cell at most 5 um. On run r2's tree the stage so ends at setup
+0.0 ps at SS and hold +3.1 ps at FF on the sign-off reference, where an
+unbounded legalization had moved cells up to 25.6 um and left the gain
+bus's clock-gate enables at -113.2 ps (trials g1 to g4, `runs/top_route.rst`).
 The top's ECO (`flow/top/eco.tcl`) reads port paths as sign-off does, one
-reference register a corner, where its session's constraints had chosen one
-for both before the extraction (15 ps late at FF on run f3, so 152 input
-paths that missed hold read as met). It splits a wide fanout by the loads
-under its margin, buffers weak and slow stages, takes the flow's hold
-buffers out of a path that misses setup while its hold margin holds, and
-undoes any change that does not gain on the estimates
-(`runs/top_route.rst`, runs f3g and f3h).
+reference register a corner. It splits a wide fanout by the loads under its
+margin, buffers weak and slow stages, takes the flow's hold buffers out of a
+path that misses setup while its hold margin holds, and undoes any change
+that does not gain on the estimates (runs f3g and f3h). It runs in two
+passes at both revisions; the second reads on its extraction the nets that
+the first timed on estimates (the revision top's second pass took -11.6 ps
+on 7 endpoints to -1.8 ps on one, `runs/top_hd.rst`).
 
 Open:
-- The top from a clean clone. Run `top-route` r2 is the top part of the same
-  `make -k -j2 signoff` as the slice's run r2: synthesis to detailed route
-  from commit 3f68133, then the ECO onward from a later commit. Before its
-  ECO it missed setup by 33.7 ps at SS on 19 endpoints and hold at FF on 19
-  (the ECO's reading): input paths of `u_ingress` and `u_timebase`, whose
-  registers are clocked about 100 ps before the ports' reference register
-  and whose inputs carry up to eight of the flow's hold buffers, and
-  `u_axil` to `u_registers` writes. Its first ECO was killed for memory;
-  the rerun with the rules of commit 5d881a7 ends, on its own extraction after
-  the route, at setup -22.4 ps at SS on 21 endpoints (TNS -156.5 ps) and
-  hold +4.4 ps at FF, where its estimate before the route had read -7.8 ps
-  on 4. It has not been signed off. Run f3h, which signs off, is not a
-  clean rebuild: its placement and clock tree are run e's (flow of commit
-  d6e24a7), and its route ran on 12 threads where the make default is 8.
-- The high-dynamics top (run `top-hd` b, on run f3h) is routed but not
-  signed off. Its `frozen` check passes (pins, pin order, outline and clock
-  tree as run f3h's), and so do `equiv`, `rtl`, `lvs`, `drc`, `ir` and
-  `power`. It
-  misses setup by 11.6 ps on 7 offset-gate enables and slew by 5.8 ps on one
-  net of its functional ECO; its bench ran on the base's cases (a missing
-  make dependency, now fixed); and its slice LEF's obstructions end 36 nm
-  lower than the base's, which its database keeps (`runs/top_hd.rst`; the
-  setup, slew and LEF misses are rows of `signoff/pending`; the bench and
-  `levels` failures came from that run's inputs, not the design). The
-  fix for the last is an abstract whose obstructions cover the slice's core
-  whatever its contents, the same in both revisions; it changes the base
-  views too, so the base top is built again with it.
-- `make signoff` and `make handoff` now cover both revisions (their
-  sign-off, views and own checks), but have not run from a clean clone; no
-  `signoff run --release` has run, and there is no release yet.
-- CI passed in 967 s with the revision's checks on the previous landing.
+- The top from a clean clone (run `top-route` r3). The clean clone of the
+  slice's run r3, at commit 4eaf7c4, is running: its tree
+  stage repeats run r2's line for line, and its global route is trial g4's
+  stage. Its ECO, sign-off and own checks have not run. Run f3h, which signs
+  off, is not a clean rebuild: its placement and clock tree are run e's
+  (flow of commit d6e24a7), and its route ran on 12 threads where the make
+  default is 8. Run r2's tree is about 100 ps longer than run e's at the
+  balance (its latest branch 665.9 against 559.5 ps), which the trials do not
+  change.
+- The high-dynamics top. Run `top-hd` b on run f3h fails sign-off on setup
+  (-11.6 ps on 7 offset-gate enables), a slew of 325.8 ps on a net of its
+  functional ECO, and its slice LEF (rows of `signoff/pending`). Second and
+  third ECO passes on it end at -0.7 ps on one endpoint, the gain bus's
+  `g_stage[7]` enable behind ten levels of logic, slew met. The LEF now
+  matches (one abstract for both revisions); the revision top is to be built
+  again on the clean base top, by `make signoff`, which has not reached it.
+- `make signoff` and `make handoff` cover both revisions but have not run to
+  the end from a clean clone; no `signoff run --release` has run, and there
+  is no release yet.
+- CI passed in 1,435 s on commit 309c54e (a loaded machine); later commits
+  change the top's global-route and legalization scripts and records, which
+  CI does not run.
 
 ## Tools
 
