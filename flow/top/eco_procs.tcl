@@ -387,6 +387,46 @@ proc setup_unhold {endpoint} {
   return $removed
 }
 
+# The path's gates of regular or low Vt take their super-low-Vt twin, which
+# has the same footprint and pins, so that no wire moves. Registers, clock
+# gates, held cells and slices are left alone. The swaps stay only where the
+# endpoint gains over 1 ps. The gain bus's clock-gate enables run through ten
+# levels of x1 and x2 gates, none of them slow enough for a buffer: the
+# revision top's third ECO pass left g_stage[7]'s at -0.7 ps, and its two
+# buffers on the path's wires lost 9.7 and 13.3 ps and were undone.
+proc setup_vt_swap {endpoint} {
+  set before [get_property $endpoint slack_max]
+  set swapped {}
+  foreach hop [path_hops $endpoint] {
+    lassign $hop name master delay cap fanout
+    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt] || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} continue
+    set pin [sta_pin $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+    set twin [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+    if {$twin eq ""} continue
+    lappend swapped [$inst getName] $master
+    replace_cell [get_cells [$inst getName]] $twin
+  }
+  if {![llength $swapped]} {
+    return 0
+  }
+  set after [get_property $endpoint slack_max]
+  set count [expr {[llength $swapped] / 2}]
+  if {$after > $before + 1.0} {
+    utl::info FLW 957 [format "ECO setup: %d gates to super-low Vt on the path to %s, %.1f ps before and %.1f ps after" \
+      $count [get_full_name $endpoint] $before $after]
+    return 1
+  }
+  foreach {name master} $swapped {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  }
+  utl::info FLW 934 [format "ECO setup: super-low Vt on the path to %s undone, %.1f ps before and %.1f ps after" \
+    [get_full_name $endpoint] $before $after]
+  return 0
+}
+
 # A change stays only where the endpoint's slack, on the estimates of the
 # edited nets, gains over 1 ps. On run f3 with a 10 ps margin, two halfway
 # buffers on a wire into the clock gate of u_gain_bus.g_stage[7] took its
@@ -394,6 +434,10 @@ proc setup_unhold {endpoint} {
 # gives the loads that a wide-fanout change moved back to their own net.
 proc setup_try {endpoint cell} {
   if {[setup_unhold $endpoint]} {
+    incr ::setup_count
+    return 1
+  }
+  if {[setup_vt_swap $endpoint]} {
     incr ::setup_count
     return 1
   }
