@@ -123,3 +123,20 @@ The ECO inserts cells and resizes none, so a path whose stages are all
 short has nothing left for it; these passes ran on run f3h, whose abstract
 the revision no longer matches, and the revision top is to be built again
 on the clean base.
+
+A fourth pass (commit e80946a, 5 threads) adds the ECO's super-low-Vt
+swap: the gates of the worst path that have a super-low-Vt twin of the same
+footprint take it, kept where the endpoint gains over 1 ps::
+
+   [INFO FLW-0957] ECO setup: 8 gates to super-low Vt on the path to u_sample_path.u_gain_bus.g_stage[7].u_clock_gate.u_icg/ENA, -0.7 ps before and 75.3 ps after
+   [INFO FLW-0957] ECO setup: 3 gates to super-low Vt on the path to u_sample_path.u_gain_bus.g_stage[6].u_clock_gate.u_icg/ENA, 80.6 ps before and 83.0 ps after
+   [INFO FLW-0989] ECO: 179 nets to route again, 8 of them left alone by the global router
+   [INFO FLW-0991] ECO: router DRC count 0, 0 antenna violations after 0 repair rounds
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 9.8 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 10.5 ps, 0 failing; max slew 0, ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 130.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 5.1 ps, 0 failing; max slew 0, ...
+
+The swapped cells keep their pins, so the incremental global route took
+them without GRT-0703. The global route's own setup figure before the
+route (+75.3 ps on the enable) and its extraction after (+9.8 ps at the
+worst endpoint) differ because other endpoints, and the rerouted
+neighbour nets, set the worst after the route.
