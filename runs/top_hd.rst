@@ -136,7 +136,6 @@ footprint take it, kept where the endpoint gains over 1 ps::
    [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 130.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 5.1 ps, 0 failing; max slew 0, ...
 
 The swapped cells keep their pins, so the incremental global route took
-them without GRT-0703. The global route's own setup figure before the
-route (+75.3 ps on the enable) and its extraction after (+9.8 ps at the
-worst endpoint) differ because other endpoints, and the rerouted
-neighbour nets, set the worst after the route.
+them without GRT-0703. +75.3 ps is the enable's own slack on the estimates
+right after the swap; +9.8 ps is the worst endpoint of the whole top on the
+extraction after the route.
