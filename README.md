@@ -89,10 +89,13 @@ The top's ECO (`flow/top/eco.tcl`) reads port paths as sign-off does, one
 reference register a corner. It splits a wide fanout by the loads under its
 margin, buffers weak and slow stages, takes the flow's hold buffers out of a
 path that misses setup while its hold margin holds, and undoes any change
-that does not gain on the estimates (runs f3g and f3h). It runs in two
-passes at both revisions; the second reads on its extraction the nets that
-the first timed on estimates (the revision top's second pass took -11.6 ps
-on 7 endpoints to -1.8 ps on one, `runs/top_hd.rst`).
+that does not gain on the estimates (runs f3g and f3h). Before any buffer
+it gives the worst path's gates their super-low-Vt twins, which keep
+footprint and pins. It runs in two passes at both revisions; the second
+reads on its extraction the nets that the first timed on estimates. On the
+revision top of run `top-hd` b, passes 2 to 4 took setup from -11.6 ps on 7
+endpoints to -1.8 ps, -0.7 ps, and with the Vt swap to +9.8 ps at SS, hold
++5.1 ps at FF, on the ECO's extraction (`runs/top_hd.rst`).
 
 Open:
 - The top from a clean clone (run `top-route` r3). The clean clone of the
@@ -106,11 +109,11 @@ Open:
   change.
 - The high-dynamics top. Run `top-hd` b on run f3h fails sign-off on setup
   (-11.6 ps on 7 offset-gate enables), a slew of 325.8 ps on a net of its
-  functional ECO, and its slice LEF (rows of `signoff/pending`). Second and
-  third ECO passes on it end at -0.7 ps on one endpoint, the gain bus's
-  `g_stage[7]` enable behind ten levels of logic, slew met. The LEF now
-  matches (one abstract for both revisions); the revision top is to be built
-  again on the clean base top, by `make signoff`, which has not reached it.
+  functional ECO, and its slice LEF (rows of `signoff/pending`). ECO passes
+  2 to 4 on it, run by hand on commit e80946a's rules, meet setup and hold
+  on the ECO's own extraction (above); the LEF now matches (one abstract for
+  both revisions), and the revision top is to be built again on the clean
+  base top by `make signoff`, which has not reached it.
 - `make signoff` and `make handoff` cover both revisions but have not run to
   the end from a clean clone; no `signoff run --release` has run, and there
   is no release yet.
