@@ -99,14 +99,15 @@ endpoints to -1.8 ps, -0.7 ps, and with the Vt swap to +9.8 ps at SS, hold
 
 Open:
 - The top from a clean clone (run `top-route` r3). The clean clone of the
-  slice's run r3, at commit 4eaf7c4, is running: its tree
-  stage repeats run r2's line for line, and its global route is trial g4's
-  stage. Its ECO, sign-off and own checks have not run. Run f3h, which signs
-  off, is not a clean rebuild: its placement and clock tree are run e's
-  (flow of commit d6e24a7), and its route ran on 12 threads where the make
-  default is 8. Run r2's tree is about 100 ps longer than run e's at the
-  balance (its latest branch 665.9 against 559.5 ps), which the trials do not
-  change.
+  slice's run r3 ran the top at commit 4eaf7c4 (trial g4's global-route
+  stage): its tree stage repeats run r2's line for line, and its global
+  route ends at setup -40.8 ps at SS on 12 `u_registers.write_value`
+  endpoints (the crossing from `u_axil`, with its 50 ps of uncertainty) and
+  hold +10.0 ps at FF, on the sign-off reference. Its detailed route is
+  running; its ECO, sign-off and own checks have not run. Run f3h, which
+  signs off, is not a clean rebuild: its placement and clock tree are run
+  e's (flow of commit d6e24a7), and its route ran on 12 threads where the
+  make default is 8.
 - The high-dynamics top. Run `top-hd` b on run f3h fails sign-off on setup
   (-11.6 ps on 7 offset-gate enables), a slew of 325.8 ps on a net of its
   functional ECO, and its slice LEF (rows of `signoff/pending`). ECO passes
