@@ -103,8 +103,11 @@ Open:
   stage): its tree stage repeats run r2's line for line, and its global
   route ends at setup -40.8 ps at SS on 12 `u_registers.write_value`
   endpoints (the crossing from `u_axil`, with its 50 ps of uncertainty) and
-  hold +10.0 ps at FF, on the sign-off reference. Its detailed route is
-  running; its ECO, sign-off and own checks have not run. Run f3h, which
+  hold +10.0 ps at FF, on the sign-off reference. Its detailed route ended
+  with no violation; read before any ECO as sign-off reads it, it misses
+  setup by 28.0 ps at SS on 23 endpoints and hold by 16.6 ps at FF on 26
+  (scan and reset inputs). Its ECO was stopped at its start for the Vt-swap
+  rules, and its ECO, sign-off and own checks have not run. Run f3h, which
   signs off, is not a clean rebuild: its placement and clock tree are run
   e's (flow of commit d6e24a7), and its route ran on 12 threads where the
   make default is 8.
