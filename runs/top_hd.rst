@@ -139,3 +139,40 @@ The swapped cells keep their pins, so the incremental global route took
 them without GRT-0703. +75.3 ps is the enable's own slack on the estimates
 right after the swap; +9.8 ps is the worst endpoint of the whole top on the
 extraction after the route.
+
+Run c: sign-off of the fourth pass
+----------------------------------
+
+Run c is run b's database after ECO passes 2 to 4, signed off with
+``signoff run signoff/top_hd.toml -j 4`` from commit e80946a (excerpt in
+``runs/top_hd/signoff_c.txt``)::
+
+   SIGNOFF FAIL top_hd (not signed off): 26 passed; failed: slack, electrical, levels, record; open: macros; not applicable: antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - verdict
+     - cause
+   * - slack, electrical
+     - fail on ``pending``: nothing fails under the rows
+       ``top_hd:slack`` and ``top_hd:electrical``; setup +9.8 ps at SS,
+       hold +5.0 ps at FF
+     - the rows of run b were still listed; they are removed
+   * - macros
+     - open: 11 differences between the slice LEF and the one in the
+       database, the obstructions
+     - the database keeps run f3h's slice abstract; the pending row stays
+       until the revision top is built on the rebuilt base
+   * - levels
+     - ``build/signoff_slice_hd/report.json says FAIL``
+     - that folder holds run slice-hd a's sign-off without ``--record``;
+       run slice-hd b's recorded pass is in the clean clone
+   * - record
+     - not comparable
+     - the run was not recorded (no ``--record``)
+
+``frozen`` (pins, pin order, outline, clock tree against run f3h), bench,
+coverage, mutants, gatesim, equiv, rtl, lvs, drc, ir, power and clocks
+pass.
