@@ -170,8 +170,9 @@ Run c is run b's database after ECO passes 2 to 4, signed off with
      - that folder holds run slice-hd a's sign-off without ``--record``;
        run slice-hd b's recorded pass is in the clean clone
    * - record
-     - not comparable
-     - the run was not recorded (no ``--record``)
+     - error: ``runs/signoff.csv has no row for top_hd``
+     - the run was not recorded (no ``--record``); the revision top's first
+       recorded run is to be the make's
 
 ``frozen`` (pins, pin order, outline, clock tree against run f3h), bench,
 coverage, mutants, gatesim, equiv, rtl, lvs, drc, ir, power and clocks
