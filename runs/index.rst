@@ -486,6 +486,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +4.9 (FF, ECO's reading)
      - 0
      - 0 (router)
+   * - :doc:`top-hd <top_hd>` c
+     - run b with ECO passes 2 to 4, the fourth with the Vt swap (commit e80946a)
+     - sign-off: slack, electrical, frozen, drc, lvs pass; macros open
+     - 451.656 x 300.1
+     - 
+     - 5,856
+     - +9.8 (sign-off, SS)
+     - 0
+     - +5.0 (FF)
+     - 0
+     - 0
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

@@ -111,12 +111,14 @@ Open:
   signs off, is not a clean rebuild: its placement and clock tree are run
   e's (flow of commit d6e24a7), and its route ran on 12 threads where the
   make default is 8.
-- The high-dynamics top. Run `top-hd` b on run f3h fails sign-off on setup
-  (-11.6 ps on 7 offset-gate enables), a slew of 325.8 ps on a net of its
-  functional ECO, and its slice LEF (rows of `signoff/pending`). ECO passes
-  2 to 4 on it, run by hand on commit e80946a's rules, meet setup and hold
-  on the ECO's own extraction (above); the LEF now matches (one abstract for
-  both revisions), and the revision top is to be built again on the clean
+- The high-dynamics top. Run `top-hd` b on run f3h failed sign-off on setup
+  (-11.6 ps), a slew of 325.8 ps and its slice LEF. ECO passes 2 to 4 on it,
+  run by hand on commit e80946a's rules (run `top-hd` c), meet setup
+  (+9.8 ps at SS) and hold (+5.0 ps at FF) at sign-off, with `frozen`,
+  `drc`, `lvs`, `ir` and the benches passing; its `macros` check stays open
+  on the old slice abstract that its database keeps from run f3h (the one
+  row of `signoff/pending`), and `levels` read a stale slice report
+  (`runs/top_hd.rst`). The revision top is to be built again on the clean
   base top by `make signoff`, which has not reached it.
 - `make signoff` and `make handoff` cover both revisions but have not run to
   the end from a clean clone; no `signoff run --release` has run, and there
