@@ -26,7 +26,8 @@ transport pins on the east edge.
 ## Targets and results
 
 Figures are from the runs named. The slice is run `slice-route` r3, the
-slice part of `make -k signoff` in a clean clone of commit b6f37f6, which
+slice part of `make -k signoff-slice signoff-slice-hd` in a clean clone of
+commit b6f37f6, which
 repeats runs r2, r and e to the last figure with the LEF abstract drawn over
 the whole outline. The top is run `top-route` f3h: run e's placement and
 clock tree (flow of commit d6e24a7), the global and detailed route of run
@@ -110,7 +111,9 @@ Open:
   rules, and its ECO, sign-off and own checks have not run. Run f3h, which
   signs off, is not a clean rebuild: its placement and clock tree are run
   e's (flow of commit d6e24a7), and its route ran on 12 threads where the
-  make default is 8.
+  make default is 8. The clean tree is about 100 ps longer than run e's at
+  the global route's balance (latest branch 665.9 against 559.5 ps on run
+  r2), which no trial changed and which has not been traced.
 - The high-dynamics top. Run `top-hd` b on run f3h failed sign-off on setup
   (-11.6 ps), a slew of 325.8 ps and its slice LEF. ECO passes 2 to 4 on it,
   run by hand on commit e80946a's rules (run `top-hd` c), meet setup
@@ -124,8 +127,8 @@ Open:
   the end from a clean clone; no `signoff run --release` has run, and there
   is no release yet.
 - CI passed in 1,435 s on commit 309c54e (a loaded machine); later commits
-  change the top's global-route and legalization scripts and records, which
-  CI does not run.
+  change the top's global-route, legalization and ECO scripts and records,
+  which CI does not run.
 
 ## Tools
 
@@ -140,7 +143,7 @@ Verilog, KLayout, Python 3 with NumPy and pytest, and patch.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, the slice through placement with its floorplan check, and `signoff run --early` on every level |
 | `make -k -j2 signoff` | rebuilds both levels of both revisions from the checkout to GDS (the revision's slice on the base's floorplan, its top as functional and timing ECOs of the base top's database), runs `signoff run` on each, then the own checks on both revisions and their failing cases |
-| `make top-eco` | the ECO stage on the routed top (slew, setup and hold changes, then detailed routing of the changed nets); its results are the top's final ones |
+| `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): slew buffers, super-low-Vt swaps and buffers on paths that miss setup, delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
 | `make handoff` | hand-off views of both levels of both revisions: GDS, LEF, Liberty, SPEF and stand-alone SDC per corner, netlist |
 | `make own-checks`, `make own-checks-bad`, `make hd-own-checks` | Vt mix, utilization, latency, flat timing and scan shift on the final databases, each check on its planted fault, and the same checks on the revision |
 | `make hd-tree`, `make slice-hd`, `make top-hd-functional`, `make top-hd` | the revision's patched copy in `build/hd/tree`, its slice flow in `build/slice_hd`, and its top from the base top's final database in `build/top_hd` |
