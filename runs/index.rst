@@ -488,14 +488,14 @@ hold at the fast corner, and their DRC is the router's count.
      - 0 (router)
    * - :doc:`top-route <top_route>` r3
      - clean clone (synthesis to tree at c21eb7e, global and detailed route at 4eaf7c4)
-     - detailed route; ECO not run
+     - detailed route (global route -40.8 ps at SS, the flow's reading); ECO not run
      - 451.656 x 300.1
      - 
      - 
      - -28.0 (sign-off's reading before the ECO, SS, 23 endpoints)
      - 
      - -16.6 (FF, 26 endpoints)
-     - -40.8 ps at the global route (flow, SS)
+     - not read
      - 0 (router)
    * - :doc:`top-hd <top_hd>` c
      - run b with ECO passes 2 to 4, the fourth with the Vt swap (commit e80946a)
