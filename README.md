@@ -119,9 +119,9 @@ Open:
   run by hand on commit e80946a's rules (run `top-hd` c), meet setup
   (+9.8 ps at SS) and hold (+5.0 ps at FF) at sign-off, with `frozen`,
   `drc`, `lvs`, `ir` and the benches passing; its `macros` check stays open
-  on the old slice abstract that its database keeps from run f3h (the one
-  row of `signoff/pending`), and `levels` read a stale slice report
-  (`runs/top_hd.rst`). The revision top is to be built again on the clean
+  on the old slice abstract that its database keeps from run f3h, `levels`
+  read a stale slice report, and `record` has no row for it yet (three rows
+  of `signoff/pending`, `runs/top_hd.rst`). The revision top is to be built again on the clean
   base top by `make signoff`, which has not reached it.
 - `make signoff` and `make handoff` cover both revisions but have not run to
   the end from a clean clone; no `signoff run --release` has run, and there
