@@ -152,15 +152,15 @@ TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/,csyn_top.lef csyn_top_slow.lib c
 define top_handoff
 	mkdir -p $(2)
 	for corner in SS TT FF; do \
-		VIEW_CORNER=$$$$corner VIEW_OUT=$(2) VIEW_ODB=$(1)/6_final.odb \
+		VIEW_CORNER=$$corner VIEW_OUT=$(2) VIEW_ODB=$(1)/6_final.odb \
 		VIEW_SDC=$(TOP_ROOT)/constraints/top.sdc VIEW_SLICE_VIEWS=$(3) SIGNOFF_MODE=func \
 		openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/top/views.tcl \
-			> $(2)/views_$$$$corner.log 2>&1 || exit 1; \
-		VIEW_CORNER=$$$$corner VIEW_OUT=$(2) VIEW_NAME=csyn_top VIEW_ODB=$(1)/6_final.odb \
+			> $(2)/views_$$corner.log 2>&1 || exit 1; \
+		VIEW_CORNER=$$corner VIEW_OUT=$(2) VIEW_NAME=csyn_top VIEW_ODB=$(1)/6_final.odb \
 		VIEW_SDC=$(TOP_ROOT)/constraints/top.sdc SIGNOFF_MODE=func \
 		VIEW_LIBS=$(3)/csyn_slice_%role.lib VIEW_SPEF=$(2)/csyn_top_%role.spef \
 		openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_ROOT)/flow/common/handoff_sdc.tcl \
-			> $(2)/sdc_$$$$corner.log 2>&1 || exit 1; \
+			> $(2)/sdc_$$corner.log 2>&1 || exit 1; \
 	done
 	cp $(1)/6_final.v $(2)/csyn_top.v
 	cp $(1)/6_final.gds $(2)/csyn_top.gds
