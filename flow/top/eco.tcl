@@ -56,6 +56,27 @@ est::set_parasitics_src placement
 remove_fillers
 set before [instance_state]
 global_route -start_incremental
+
+# Port skew
+#
+# Sign-off holds each port register's clock within 50 ps of its clock's mean.
+# The global-route stage moves registers over 40 ps after it up their leaf,
+# on its estimate, which had u_dispatcher_reset/stage[0] within that on run
+# r3; sign-off read it 53.4 ps after the mean at SS once routed. The same
+# move is made here on the extracted clock, for registers over
+# TOP_ECO_SKEW_LIMIT ps after the mean, to within TOP_ECO_SKEW_TARGET.
+source $::env(TOP_FLOW)/port_paths.tcl
+set port_list [port_registers]
+set moved 0
+foreach clock {clk s_axil_aclk} {
+  foreach {iterm net} [port_skew_plan $clock $port_list $::env(TOP_ECO_SKEW_LIMIT) $::env(TOP_ECO_SKEW_TARGET)] {
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+  }
+}
+utl::info FLW 969 "ECO: $moved port registers moved up their clock leaf"
+step_done "port skew"
 lassign [hold_clock_network] held clock_cells
 
 # Slew
