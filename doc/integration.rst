@@ -64,6 +64,38 @@ pin order, outline and clock tree are held to the base top's by sign-off's
 frozen check, which passes (run ``top-hd`` b); the revision's top does not
 sign off yet (README).
 
+Views
+-----
+
+``make handoff`` writes the views of each level and revision into the
+level's ``views_final`` folder: ``build/slice``, ``build/top``,
+``build/slice_hd`` and ``build/top_hd``. The revision's files carry the same
+names as the base's, so the two sets must be kept in separate folders.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files (``csyn_top`` and ``csyn_slice`` alike)
+   * - layout
+     - ``csyn_top.gds``
+   * - abstract
+     - ``csyn_top.lef``
+   * - timing models
+     - ``csyn_top_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - netlist
+     - ``csyn_top.v``
+   * - parasitics
+     - ``csyn_top_slow.spef``, ``_typical.spef``, ``_fast.spef``
+   * - constraints
+     - ``csyn_top_slow.sdc``, ``_typical.sdc``, ``_fast.sdc``
+
+The slow, typical and fast views are the kit's SS, TT and FF corners at 0.63
+V and 100 C, 0.70 V and 25 C, 0.77 V and 0 C. The kit has one set of RC
+rules for all three, so the three SPEF files hold the same parasitics. The
+slice's LEF is the same file in both revisions, with every obstruction drawn
+over the whole outline.
+
 Port timing
 -----------
 
