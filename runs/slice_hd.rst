@@ -77,3 +77,9 @@ It ran the patched copy, the slice flow on it, its views and its sign-off,
 a's: setup +78.0 ps at SS, hold +4.2 ps at FF, clock slew 49.7 ps, static
 drop 0.32%, 21.0 mW, 31,690 placed cells. Its LEF abstract is the same file
 as run r3's, so the revision top's ``macros`` check compares equal masters.
+
+Signed off again by the same clone's ``make -k -j2 signoff`` at commit
+e6dd0df, with the same figures (``runs/slice_hd/signoff_b.txt``). Its
+release run, ``signoff run signoff/slice_hd.toml --release -j 8`` at commit
+e2242b1, ends ``SIGNOFF PASS slice_hd: 30 passed`` with ``frozen`` and
+``record`` passing (``runs/slice_hd/release_b.txt``).

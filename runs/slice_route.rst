@@ -431,3 +431,10 @@ Its figures are run r2's to the last digit (setup +61.6 ps at SS, hold
 0.25%), so ``runs/signoff.csv`` took no new row. Run r3's abstract is the
 same file as the one that the same procedure writes, each in a session of
 its own, from run slice-hd a's final database (compared with ``diff``).
+
+The same clone's ``make -k -j2 signoff``, moved to commit e6dd0df (whose
+slice inputs are the same), signed run r3 off once more with the same
+figures (``runs/slice_route/signoff_r3.txt``). Its release run,
+``signoff run signoff/slice.toml --release -j 8`` at commit e2242b1, ends
+``SIGNOFF PASS slice: 29 passed``, the ``record`` check comparing its
+figures with ``runs/signoff.csv`` (``runs/slice_route/release_r3.txt``).
