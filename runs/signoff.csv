@@ -30,15 +30,15 @@ top,bench_cycles,20000
 top,bench_output_words_per_cycle,1
 top,bench_window_end_ns,29324
 top,bench_window_start_ns,9324
-top,cell_area_um2,5849.55
+top,cell_area_um2,5919.06
 top,core_area_um2,133864
 top,die_area_um2,135542
 top,excepted_endpoints,0
 top,exceptions,2
-top,hold_slack_ns,0.004831
+top,hold_slack_ns,0.005314
 top,period_ns,1
-top,power_mw,178.111
-top,setup_slack_ns,0.003384
+top,power_mw,178.368
+top,setup_slack_ns,0.008995
 top,synth_cells,30267
 top,timed_endpoints,25988
-top,wire_length_um,338893
+top,wire_length_um,347752
