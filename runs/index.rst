@@ -487,16 +487,27 @@ hold at the fast corner, and their DRC is the router's count.
      - 0
      - 0 (router)
    * - :doc:`top-route <top_route>` r3
-     - clean clone (synthesis to tree at c21eb7e, global and detailed route at 4eaf7c4)
-     - detailed route (global route -40.8 ps at SS, the flow's reading); ECO not run
+     - clean clone (synthesis to tree at c21eb7e, global and detailed route at 4eaf7c4, ECO at e2242b1)
+     - sign-off FAIL on port skew (53.4 ps against 50); before the ECO -28.0 ps at SS on 23 endpoints
      - 451.656 x 300.1
      - 
+     - 5,919
+     - +9.8 (sign-off, SS)
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+   * - :doc:`top-route <top_route>` r3p
+     - run r3's route with the ECO of e6dd0df (port-skew step), same clone
+     - sign-off PASS, recorded
+     - 451.656 x 300.1
      - 
-     - -28.0 (sign-off's reading before the ECO, SS, 23 endpoints)
-     - 
-     - -16.6 (FF, 26 endpoints)
-     - not read
-     - 0 (router)
+     - 5,919
+     - +9.0 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0
    * - :doc:`top-hd <top_hd>` c
      - run b with ECO passes 2 to 4, the fourth with the Vt swap (commit e80946a)
      - sign-off: slack, electrical, frozen, drc, lvs pass; macros open
@@ -508,6 +519,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +5.0 (FF)
      - 0
      - 0
+   * - :doc:`top-hd <top_hd>` d
+     - functional ECO and first timing-ECO pass on run r3p (commit e6dd0df), clean clone
+     - ECO, first pass; second pass and sign-off not run
+     - 451.656 x 300.1
+     - 
+     - 
+     - -9.0 (first pass's route, SS, 2 endpoints)
+     - -12.0
+     - +3.7 (FF, ECO's reading)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

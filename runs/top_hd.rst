@@ -177,3 +177,32 @@ Run c is run b's database after ECO passes 2 to 4, signed off with
 ``frozen`` (pins, pin order, outline, clock tree against run f3h), bench,
 coverage, mutants, gatesim, equiv, rtl, lvs, drc, ir, power and clocks
 pass.
+
+Run d: the revision top on run r3p
+----------------------------------
+
+Run d is the revision top's part of the clean clone's ``make -k -j2
+signoff`` at commit e6dd0df, on run r3p's final database. The functional
+ECO found the same endpoint and made the same change as on run f3h::
+
+   [INFO FLW-0925] functional ECO: 1 endpoints changed in function: {u_registers.response_data[4]$_SDFF_PN0_/D}
+   [INFO FLW-0922] functional ECO: 27 cells added (13 revision buffers left out), 12 removed, 97 nets changed, 0 old wires and 147 neighbour wires destroyed
+
+The first timing-ECO pass routed the 244 open nets with its own, put in 31
+delay cells and no setup change (it read setup on estimates at +10.3 ps),
+and its route ended with no violation (2,169 s on 7 threads)::
+
+   [INFO FLW-0980] before, fast, ports as sign-off reads them: setup WNS 171.5 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS -62.5 ps, 20 failing; ...
+   [INFO FLW-0986] ECO: 31 delay cells, 0 endpoints still under 5 ps of hold slack
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -9.0 ps, TNS -12.0 ps, 2 endpoints failing; hold WNS 9.5 ps, 0 failing; ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 171.5 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 3.7 ps, 0 failing; ...
+
+Read on that route's SPEF at SS, one session with the ports' reference
+chosen in it, the two misses are register writes, as in the base before
+its ECO::
+
+   u_registers.select[20] to u_registers.write_value[19]   -9.0 ps
+   u_registers.select[20] to u_registers.write_value[3]    -2.9 ps
+
+The second pass, which reads these on its extraction, the hand-off views
+and the revision top's sign-off have not run yet.
