@@ -58,11 +58,11 @@ signed off on its own routed database:
      - 21.0 mW
 
 The revision's top keeps the base top's layout: a functional ECO of the base
-top's final database adds the read path of CONFIG bit 4 (27 cells in, 11
-out), and the timing ECO routes it with the revision's slice views. Its pins,
-pin order, outline and clock tree are held to the base top's by sign-off's
-frozen check, which passes (run ``top-hd`` b); the revision's top does not
-sign off yet (README).
+top's final database adds the read path of CONFIG bit 4 (27 cells in, 12
+out on run ``top-route`` r3p), and the timing ECO routes it with the
+revision's slice views. Its pins, pin order, outline and clock tree are held
+to the base top's by sign-off's frozen check, which passed on the revision
+top of run ``top-hd`` b. The revision top has not signed off yet (README).
 
 Views
 -----
@@ -150,7 +150,7 @@ Power
 
 On the sustained workload (512 channels, one output word per cycle) at TT a
 slice takes 19.9 mW in the base and 21.0 mW in the revision, and the base
-top 178.1 mW with its slices (run ``top-route`` f3h). The SRAMs have typical
+top 178.4 mW with its slices (run ``top-route`` r3p). The SRAMs have typical
 views only: their delays carry a 10% derate at the other corners in place of
 5%, and their power is a fixed figure for each macro, given in the
 sign-off limits. Every timing figure through

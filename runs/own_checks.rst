@@ -9,12 +9,15 @@ chain. Each fails on a missing file, an unread line or a crash, and each was
 seen to fail on a bad input that the project keeps in ``tests/cases/``. The
 make targets are in ``scripts/checks.mk``, with the databases as variables.
 
-The current figures are from the databases of the runs named: the slice of
-run ``slice-route`` r (a clean clone of commit 4fd798d), the revision's slice
-of run ``slice-hd`` a, and the top of run ``top-route`` f3 after its ECO
-(``eco/results/6_1_fill.odb``), with its scan order from run e's placement,
-which run f3 shares. The sections below keep the earlier runs that each
-check was written on.
+The figures below are from the clean clone's ``make -k -j2 signoff`` at
+commit e6dd0df: the slice of run ``slice-route`` r3, the top of run
+``top-route`` r3p, and sign-off's netlists and extraction of both
+(``build/signoff_slice``, ``build/signoff_top``). The make ran
+``own-checks`` and ``own-checks-bad`` after the top's sign-off. The
+revision's own checks (``make hd-own-checks``) wait for the revision top,
+which has not been signed off, so its figures are still those of runs
+``slice-hd`` a and b. The sections after the table keep the earlier runs on
+which each check was written, each under the run that it read.
 
 .. list-table::
    :header-rows: 1
@@ -22,43 +25,62 @@ check was written on.
    * - check
      - make target
      - target
-     - current figure
+     - figure (runs slice-route r3, top-route r3p)
      - result
    * - SLVT share of cells
      - ``check-targets-slice``, ``check-targets-top``
      - at most 25% at each level
-     - slice 8.9% (run r), revision slice 10.3% (run a), top 5.1% (run f3)
+     - slice 8.9% of 30,754 cells, top 5.3% of 53,545 (revision slice 10.3%, run slice-hd a)
      - pass
    * - utilization
      - ``check-targets-slice``, ``check-targets-top``
      - slice 47 to 55%, top at most 70%
-     - slice 51.1% (run r), revision slice 55.3% (run a), top 26.5% (run f3)
-     - pass; the revision slice FAIL, 0.3 points over
+     - slice 51.1%, top 26.9% (revision slice 55.3% against its 51 to 59%)
+     - pass
    * - latency, slice pins to ``jtx_data``
      - ``check-latency``
      - the table's 16 cycles, at most 21
-     - 16 cycles on I, 17 on Q (run e's netlist, which run f3 shares)
+     - 16 cycles on I, 17 on Q, all eight slices
      - pass
-   * - flat timing, both modes, slow and fast
+   * - flat timing, both modes, three corners
      - ``flat-timing``
      - no negative setup or hold slack, functional and scan paths apart
-     - run f3: setup -28.4 ps at SS (3 endpoints), hold -9.1 ps at FF (152), scan hold -7.6 ps at SS (1), the same endpoints and figures as sign-off's; through the slice pins setup +23.9 ps at SS and hold +9.1 ps at FF
-     - FAIL, on the top's own misses (listed)
+     - functional: setup +9.0 ps at SS, hold +5.3 ps at FF, the same endpoints as sign-off's; slice pins +415.8 and +20.1 ps. Scan paths in func at SS: setup -1.0 ps at 1 endpoint (``scan_in[42]`` to ``u_slice4/u_stream.u_mixer.round_word[31]/SI``)
+     - FAIL, 5 of 6 sessions clean (listed in ``signoff/pending``)
    * - scan shift, slice
      - ``scan-shift-slice``
      - every chain shifts its pattern through
-     - 8 of 8 chains, 538 and 539 flops (run r); 8 of 8, 579 flops (run a)
+     - 8 of 8 chains, 538 and 539 flops
      - pass
    * - scan shift, top
      - ``scan-shift-top``
      - every one of the 72 chains
-     - 72 of 72 chains, 97 to 877 flops (run f3)
+     - 72 of 72 chains, lengths 97 to 877, 1,882 cycles
+     - pass
+   * - the checks' bad cases
+     - ``own-checks-bad``
+     - each check fails on its planted fault
+     - all six fail as they should: SLVT-heavy copy 72.1%, latency table 17 cycles, renamed SPEF net, slice register as port reference, chain-order file one flop short, cut scan input
      - pass
 
-Every bad case in ``make own-checks-bad`` was run again on these databases
-and on run e10's sign-off output and failed as it should, the new
-``own-bad-flat-reference`` included (``port budgets on clk count from
-u_slice2/beat_valid$_SDFF_PN0_/CLK, a register inside a slice or SRAM``).
+The flat miss is a path that the top's own timing with the slices as
+Liberty views reads at +88.6 ps at the slice pin (one session at SS on the
+route's SPEF, with the constraints as sign-off reads them; sign-off's worst
+setup path is elsewhere, at +9.0 ps). The top drives ``u_slice4/scan_in[2]``
+through one of the flow's hold buffers (``hold13524``, a BUFx2) over
+25.6 fF of wire, and the pin sees a 292 ps rising and 252 ps falling slew at
+SS, under the 320 ps limit. Inside the slice the pin drives a hold cell
+(``hold2510``, HB4xp67), which the flat netlist times at 209 ps with that
+slew. The slice's view gives the pin scalar setup values (-107.6 ps rise,
+-94.0 ps fall), written without an input driver, so they cannot follow the
+slew that the top delivers. At the pin, the view's required time is about
+137 ps later than the flat netlist's, and the top's own part of the path
+reads about 70 ps slower with the view's pin than in the flat netlist. The
+flat netlist is the nearer to the silicon, so the miss is the design's,
+not the check's. No fix has run yet. Two that follow from the cause are a
+slew bound at the slices' input pins in the top's ECO, near the slew at
+which the views are written, and views whose input constraints depend on
+the slew.
 
 Vt mix and utilization
 ----------------------
@@ -71,27 +93,30 @@ without taps is printed too. Utilization comes from
 sets a clock-path maximum transition, so no clock slew target applies. The
 script fails if one appears, since that target needs a measurement at every
 pin of the tree that it does not make. Clock insertion and skew at each
-level are sign-off's ``clocks`` check and are not repeated here::
+level are sign-off's ``clocks`` check and are not repeated here. On runs
+``slice-route`` r3 and ``top-route`` r3p (the clean clone's make)::
 
-   openroad -python -exit scripts/check_targets.py --level slice --odb build/checks/routed/6_final.odb
-     pass  vt/slvt      8.9% of 30763 cells (LVT 8564, RVT 19446, SLVT 2753; 1465 taps counted, fill and decap not; 9.4% without taps), limit 25%
-     pass  utilization  54.2% (4361 um2 of cells over 8040 um2 of core less macros, halos and blockages; target 47 to 55%)
+   openroad -python -exit scripts/check_targets.py --level slice --sdc constraints/slice.sdc --odb build/slice/eco/results/6_final.odb
+     pass  vt/slvt      8.9% of 30754 cells (LVT 8581, RVT 19423, SLVT 2750; 1500 taps counted, fill and decap not; 9.4% without taps), limit 25%
+     pass  utilization  51.1% (4360 um2 of cells over 8528 um2 of core less macros, halos and blockages; target 47 to 55%)
      n/a   clock/slew   constraints/slice.sdc sets no clock-path max transition
-   top, build/checks/current/top_3_place.odb:
-     pass  vt/slvt      5.7% of 42956 cells (LVT 19904, RVT 20593, SLVT 2459; 11400 taps counted, fill and decap not; 7.8% without taps), limit 25%
-     pass  utilization  23.3% (5314 um2 of cells over 22778 um2 of core less macros, halos and blockages; target 0 to 70%)
+   openroad -python -exit scripts/check_targets.py --level top --odb build/top/eco/results/6_final.odb
+     pass  vt/slvt      5.3% of 53545 cells (LVT 22824, RVT 27881, SLVT 2840; 11657 taps counted, fill and decap not; 6.8% without taps), limit 25%
+     pass  utilization  26.9% (6259 um2 of cells over 23242 um2 of core less macros, halos and blockages; target 0 to 70%)
 
-The slice's first clock tree (``4_cts.odb`` of 11:17) read 55.2% and failed.
-Routed, the base stands at 54.2%, against 51.4% at placement. The clock tree
-and hold repair have taken nearly all of the margin that the outline keeps for
-the high-dynamics revision, which is planned at 55%.
+When the check was written, the slice's first clock tree on the first
+outline read 55.2% and failed, and the routed slice of run
+``slice-route`` d stood at 54.2% against 51.4% placed: the clock tree and
+hold repair had taken nearly all of the margin that the outline keeps for
+the high-dynamics revision, which is why the frozen outline is larger
+(``doc/floorplan.rst``).
 
 Bad case: ``tests/cases/own_slvt_heavy.tcl`` swaps every RVT cell of the
 database for its SLVT twin::
 
-   FAIL  vt/slvt      70.3% of 31481 cells (LVT 9352, RVT 0, SLVT 22129; ...), limit 25%
+   FAIL  vt/slvt      72.1% of 30754 cells (LVT 8581, RVT 0, SLVT 22173; 1500 taps counted, fill and decap not; 75.8% without taps), limit 25%
 
-(on ``4_cts.odb``).
+(on run r3's final database, the clean clone's ``make own-checks-bad``).
 
 Latency
 -------
@@ -145,16 +170,16 @@ stage, and Q waits behind I. The cycle count is the figure held to the
 table. All eight slices give 13 stages, 61 on the longest path (through the
 filter histories), 16 cycles on I and 17 on Q. The extra cycle on Q is the
 upconverter's pass-through phase, which takes ``c_Q[r - 1]``, so the script
-expects Q to be exactly one cycle behind I. The run takes about 80 s::
+expects Q to be exactly one cycle behind I. The run takes about 80 s. On
+run r3's synthesized netlist (the clean clone's make)::
 
-   python3 scripts/check_latency.py build/checks/current/top_1_2_yosys.v
+   python3 scripts/check_latency.py build/top/results/1_2_yosys.v --work build/checks/latency
    latency check: PASS (16 cycles on I and 17 on Q, table 16, limit 21)
 
 Bad case: ``tests/cases/own_latency_long.rst`` is the table with a fourth
-cycle in the first halfband::
+cycle in the first halfband (the same netlist)::
 
    FAIL latency/table: 16 cycles from the slice pins to jtx_data, the table gives 17
-   latency check: FAIL (16 cycles on I and 17 on Q, table 17, limit 21)
 
 Flat timing
 -----------
@@ -173,77 +198,51 @@ the SRAMs and the registers on the top's ports, for each clock.
 
 With its ``when`` condition, OpenSTA passes no clock through an ICG whose
 ``SE`` is held at 1, so the script reads copies of the SEQ Liberty without
-that condition, as sign-off does. Note that ``at_mean_arrival`` takes the
-mean over every register of the flat design, the slices' included, so the
-port budgets count from a later reference than in the top's own sign-off.
+that condition, as sign-off does. The port budgets count from the top's own
+register nearest the mean of its clock in each session (the script's own
+``at_mean_arrival``), as sign-off's do, and paths from and to the scan ports
+are reported apart, each with its verdict (see run e10 below).
 
-The top is only placed, so the runs use ideal clocks and the top's
-parasitics estimated from placement (``estimate_parasitics -placement
--spef_file``). The routed slice comes with sign-off's extraction
-(``parasitics/SS.spef`` and ``FF.spef``), and every net of the 276,000
-instances was annotated. A session takes about two minutes::
+On runs ``top-route`` r3p and ``slice-route`` r3, with sign-off's netlists
+and extraction (the clean clone's ``make flat-timing``; every net with a
+wire annotated, the 3,633 unloaded drivers being the slices' unused
+outputs)::
 
-   python3 scripts/flat_timing.py --top-netlist build/checks/current/top_place.v \
-       --slice-netlist build/checks/routed/final.v --top-spef build/checks/current/top_place.spef \
-       --slice-spef 'build/checks/routed/{kit_corner}.spef' --ideal-clocks
+   mode  corner  paths        setup WNS         TNS  fail  hold WNS         TNS  fail  slice pins setup    hold  no RC  unloaded   (ps)
+   func  slow    functional         9.0         0.0     0       9.0         0.0     0             415.8    53.9      0      3633
+   func  slow    scan              -1.0        -1.0     1      13.9         0.0     0              -1.0    54.6      0      3633
+   func  typical functional       113.8         0.0     0       6.5         0.0     0             556.8    33.4      0      3633
+   func  typical scan             105.1         0.0     0      17.1         0.0     0             105.1    33.6      0      3633
+   func  fast    functional       162.8         0.0     0       5.3         0.0     0             629.4    20.1      0      3633
+   func  fast    scan             169.7         0.0     0      12.1         0.0     0             169.7    19.0      0      3633
+   shift slow    functional      2456.9         0.0     0       9.0         0.0     0            4415.8    53.9      0      3633
+   shift slow    scan            2499.0         0.0     0      13.9         0.0     0            2499.0    54.6      0      3633
+   shift typical functional      2611.1         0.0     0       6.5         0.0     0            4556.8    33.4      0      3633
+   shift typical scan            2605.1         0.0     0      17.1         0.0     0            2605.1    33.6      0      3633
+   shift fast    functional      2693.8         0.0     0       5.3         0.0     0            4629.4    20.1      0      3633
+   shift fast    scan            2669.7         0.0     0      12.1         0.0     0            2669.7    19.0      0      3633
+       FAIL scan setup slack -1.0 ps at 1 endpoints
+   flat timing: FAIL (5 of 6 sessions clean)
 
-.. list-table::
-   :header-rows: 1
+The functional paths give sign-off's figures at the same endpoints (setup
++9.0 ps at SS, hold +5.3 ps at FF), and the port references equal sign-off's
+mean (574.0 ps at SS over the top's 6,134 registers). The one miss is the
+scan-input path into ``u_slice4`` explained at the top of this page.
 
-   * - mode
-     - corner
-     - setup WNS (ps)
-     - failing
-     - hold WNS (ps)
-     - failing
-     - through slice pins, setup and hold (ps)
-   * - func
-     - slow
-     - -232.1
-     - 156
-     - 7.4
-     - 0
-     - 11.3, 111.0
-   * - func
-     - fast
-     - 113.4
-     - 0
-     - -1.3
-     - 31
-     - 189.7, 50.3
-   * - shift
-     - slow
-     - 2466.0
-     - 0
-     - 7.4
-     - 0
-     - 2511.3, 111.0
-   * - shift
-     - fast
-     - 2689.7
-     - 0
-     - -1.3
-     - 31
-     - 2689.7, 50.3
-
-Every failing endpoint is in the top (``u_axil.access_wstrb`` to
-``u_registers.write_value`` for setup, ``s_axil_wdata`` to
-``u_axil.access_wdata`` for hold), which the top's own timing shows as well.
-No path through a slice pin fails. The closest is ``scan_in[42]`` to the first
-flop of a chain in ``u_slice4`` at +11.3 ps, timed at the 500 ps budget of
-``func``. The same run on the slice after its clock tree, with placement
-estimates for both levels, gave +35.6 ps there and the same top figures.
-
-One session (func, fast) was also run with propagated clocks, to exercise
-the clock arrival table. The top has no tree yet, so its clock is one
-unbuffered net and the arrivals of 4 to 13 ns mean nothing. The session took
-nine minutes.
+When the check was first written, the top was only placed, so those runs
+used ideal clocks and the top's parasitics estimated from placement, with
+the routed slice of run ``slice-route`` d. That top placement, of
+25 December before the scan chains were stitched, was not kept as a run.
+It missed setup by 232.1 ps at SS in the top's own register writes and hold
+by 1.3 ps at FF, and no path through a slice pin failed. The closest was
+already ``scan_in[42]`` to the first flop of a chain in ``u_slice4``, at
++11.3 ps.
 
 Bad case: ``tests/cases/own_spef_rename.awk`` renames the first net of the
-slice's SPEF::
+slice's SPEF (run r3's, in the clean clone's ``make own-checks-bad``)::
 
-   FAIL read_spef gave 8 warnings, the first: Warning 1650: .../slice_renamed.spef line 112, net no_such_net__00000_ not found.
-   FAIL nets without parasitics: 8 u_slice0/_29661_/Y u_slice1/_29661_/Y ...
+   FAIL read_spef gave 8 warnings, the first: Warning 1650: /work/clean/build/checks/bad/slice_renamed.spef line 97452, net no_such_net_1 not found.
+   FAIL nets without parasitics: 8 (8 drivers with none, 0 missing 0 loads) u_slice0/_29661_/Y u_slice1/_29661_/Y u_slice2/_29661_/Y ...
 
 Scan shift
 ----------
@@ -258,10 +257,11 @@ when ``L`` is odd, because every hop from ``QN`` to the next ``SI`` inverts.
 A scan flop that no chain lists also fails the check. At the top, chain
 ``8 + 8s + c`` takes the length of the slice's chain ``c`` and any top flops
 that the top's file lists for it. The slice run takes about a minute, most of
-it in Verilator's build. On the routed slice::
+it in Verilator's build. On run ``slice-route`` r3 (the clean clone's
+make)::
 
-   python3 scripts/scan_shift.py --level slice --netlist build/checks/routed/6_final.v \
-       --slice-order build/checks/routed/scan_chains.txt
+   python3 scripts/scan_shift.py --level slice --odb build/slice/eco/results/6_final.odb \
+       --slice-order build/slice/reports/scan_chains.txt --work build/checks/scan_slice
    chain  length  inverts           seen  result
        0     538       no            538  pass
        1     538       no            538  pass
@@ -273,11 +273,18 @@ it in Verilator's build. On the routed slice::
        7     539      yes   539 inverted  pass
    scan shift slice: PASS (8 of 8 chains, 1206 cycles, lengths 538 to 539)
 
-The top's placement of 11:12 predates its stitching, so its scan outputs 0 to
-7 are still tied low and it has no chain-order file. Run with an empty one on
-that placement and the slice after its clock tree, the 64 chains through the slices pass and
-the top's own 8 fail. Verilator took about 11 minutes to build the 276,000
-instances::
+On run ``top-route`` r3p with run r3's slices, Verilator builds the 276,000
+instances in about 11 minutes::
+
+   python3 scripts/scan_shift.py --level top --odb build/top/eco/results/6_final.odb --slice-odb build/slice/eco/results/6_final.odb \
+       --slice-order build/slice/reports/scan_chains.txt --top-order build/top/reports/scan_chains.txt --work build/checks/scan_top
+   scan shift top: PASS (72 of 72 chains, 1882 cycles, lengths 97 to 877)
+
+When the check was written, the top's development placement of 25 December
+(not kept as a run) predated its stitching, so its scan outputs 0 to 7 were
+still tied low and it had no chain-order file. Run with an empty one on that
+placement and the slice after its clock tree, the 64 chains through the
+slices passed and the top's own 8 failed, as they should::
 
    python3 scripts/scan_shift.py --level top --odb build/checks/current/top_3_place.odb \
        --slice-odb build/checks/current/slice_4_cts.odb --slice-order build/checks/current/slice_scan_chains.txt \
@@ -290,13 +297,14 @@ instances::
    FAIL 6229 scan flops are on no chain of the chain-order files, e.g. ['_51061_', ...]
    scan shift top: FAIL (64 of 72 chains, 1206 cycles, lengths 0 to 539)
 
-Bad cases, both on the slice's netlist: ``tests/cases/own_scan_order_short.awk``
-leaves the last flop of chain 5 out of the chain-order file, and
-``tests/cases/own_scan_cut.py`` ties the scan input of the flop at position 10
-of chain 3 low::
+Bad cases, both on the slice's netlist (run r3's, in the clean clone's
+``make own-checks-bad``): ``tests/cases/own_scan_order_short.awk`` leaves
+the last flop of chain 5 out of the chain-order file, and
+``tests/cases/own_scan_cut.py`` ties the scan input of the flop at position
+10 of chain 3 low::
 
    5     538       no   539 inverted  FAIL
-   FAIL 1 scan flops are on no chain of the chain-order files, e.g. ['u_update.g_entry[1].tail[0]$_DFF_P_']
+   FAIL 1 scan flops are on no chain of the chain-order files, e.g. ['u_stream.u_accumulator.g_lane[1].sum_q[4]$_DFF_P_']
    scan shift slice: FAIL (7 of 8 chains, 1206 cycles, lengths 538 to 539)
 
    3     538       no     stuck at 0  FAIL
@@ -504,15 +512,17 @@ figures include paths from the scan inputs into the slices
 FF), which the same reference moves; they were not separated from the
 register-to-register paths.
 
-Not run yet
------------
+The revision
+------------
 
-No check has run on the high-dynamics revision. ``make own-checks`` runs all
-five checks on the final files and ``make own-checks-bad`` repeats the bad
-cases. Flat timing reads sign-off's
-``layout/final.v`` and ``parasitics/SS.spef`` and ``FF.spef`` from
-``build/signoff_slice`` and ``build/signoff_top``. The latency check reads the
-top's synthesized netlist.
+On the revision slice of run ``slice-hd`` a, ``make check-targets-slice``
+(with its own utilization window) and ``make scan-shift-slice`` pass: 10.3%
+SLVT, 55.3% utilization, 8 of 8 chains of 579 flops. Run ``slice-hd`` b
+repeats run a's sign-off figures, and the checks have not run on it. ``make
+hd-own-checks`` runs all five checks on the revision's final files, the
+top's with the revision top's, and waits for the revision top's sign-off,
+which has not run, so the revision's latency, flat timing and scan shift
+through the top have not run on a final database.
 
 Flat timing on run e10, reference and views
 -------------------------------------------

@@ -24,7 +24,7 @@ for the timing ECO's route, which passes a database through unchanged when
 it finds nothing to repair, so that case would leave them open.
 
 Run b: the revision top on run f3h, routed and signed off
---------------------------------------------------------
+---------------------------------------------------------
 
 Run b takes run f3h's final database (the base top that signs off) through
 ``make top-hd-functional`` and ``make top-hd`` (commit c31267f, in a
