@@ -80,7 +80,10 @@ flat netlist is the nearer to the silicon, so the miss is the design's,
 not the check's. No fix has run yet. Two that follow from the cause are a
 slew bound at the slices' input pins in the top's ECO, near the slew at
 which the views are written, and views whose input constraints depend on
-the slew.
+the slew. Read in the same session, 37 of the slices' 344 input pins (clock
+pins aside) see over 60 ps at SS and 13 over 150 ps, all of them
+``scan_in`` and ``scan_en`` pins, the worst ``u_slice4/scan_in[2]``,
+``[3]`` and ``[1]`` at 292, 256 and 217 ps.
 
 Vt mix and utilization
 ----------------------
