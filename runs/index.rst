@@ -520,14 +520,14 @@ hold at the fast corner, and their DRC is the router's count.
      - 0
      - 0
    * - :doc:`top-hd <top_hd>` d
-     - functional ECO and first timing-ECO pass on run r3p (commit e6dd0df), clean clone
-     - ECO, first pass; second pass and sign-off not run
+     - functional ECO and two timing-ECO passes on run r3p (commit e6dd0df), clean clone
+     - ECO; views and sign-off not run
      - 451.656 x 300.1
      - 
      - 
-     - -9.0 (first pass's route, SS, 2 endpoints)
-     - -12.0
-     - +3.7 (FF, ECO's reading)
+     - -9.0 after the first pass, +11.1 after the second (ECO's reading, SS)
+     - 0
+     - +5.2 (FF, ECO's reading)
      - 0
      - 0 (router)
 

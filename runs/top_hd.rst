@@ -204,5 +204,14 @@ its ECO::
    u_registers.select[20] to u_registers.write_value[19]   -9.0 ps
    u_registers.select[20] to u_registers.write_value[3]    -2.9 ps
 
-The second pass, which reads these on its extraction, the hand-off views
-and the revision top's sign-off have not run yet.
+The second pass read them on its extraction, gave the two paths four
+changes and put in 2 delay cells, and its route ended with no violation
+(1,619 s)::
+
+   [INFO FLW-0980] before, slow, ports as sign-off reads them: setup WNS -9.0 ps, TNS -12.0 ps, 2 endpoints failing; hold WNS 9.5 ps, 0 failing; ...
+   [INFO FLW-0996] ECO: 4 changes on paths that miss setup
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 11.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 9.5 ps, 0 failing; ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 171.5 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 5.2 ps, 0 failing; ...
+
+The make was stopped after the second pass, so the revision top's hand-off
+views, its sign-off and its own checks have not run.

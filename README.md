@@ -33,8 +33,8 @@ synthesis to tree at c21eb7e and its global and detailed route at 4eaf7c4
 (run `top-route` r3), and the top's ECO, hand-off views and sign-off at
 e6dd0df (run `top-route` r3p); no input of an earlier stage changed in the
 later commits. The make at e6dd0df signed off all three and ran the own
-checks. The revision top (run `top-hd` d) has its functional ECO and first
-timing pass; the rest of it has not run. The run table is in
+checks. The revision top (run `top-hd` d) has its functional ECO and both
+timing passes; its views and sign-off have not run. The run table is in
 `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
 frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
@@ -91,12 +91,13 @@ Open:
   netlist. No fix has run. So the base is signed off by `signoff` at both
   levels, but not closed: one own check fails.
 - The revision top (run `top-hd` d). Its functional ECO on run r3p made the
-  one change of the revision (CONFIG bit 4's read path), and its first
-  timing pass routed it with no violation but left setup at -9.0 ps on two
-  register writes (`u_registers.select[20]` to `write_value[19]` and
-  `[3]`), which the second pass reads on its extraction. The second pass,
-  its views, sign-off and own checks have not run, so the revision top is
-  not signed off and `make signoff` has not run to its end.
+  one change of the revision (CONFIG bit 4's read path). Its first timing
+  pass left setup at -9.0 ps on two register writes (`u_registers.select[20]`
+  to `write_value[19]` and `[3]`), and the second, on its extraction, ended
+  at +11.1 ps at SS and +5.2 ps hold at FF on the ECO's reading, both
+  routed with no violation. Its views, sign-off and own checks have not
+  run, so the revision top is not signed off and `make signoff` has not run
+  to its end.
 - `signoff run --release` passes on the slice, the revision slice and the
   base top (`SIGNOFF PASS top: 30 passed`, `runs/top_route/release_r3p.txt`);
   the revision top's has not run, and no release has been made.
