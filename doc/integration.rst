@@ -61,8 +61,10 @@ The revision's top keeps the base top's layout: a functional ECO of the base
 top's final database adds the read path of CONFIG bit 4 (27 cells in, 12
 out on run ``top-route`` r3p), and the timing ECO routes it with the
 revision's slice views. Its pins, pin order, outline and clock tree are held
-to the base top's by sign-off's frozen check, which passed on the revision
-top of run ``top-hd`` b. The revision top has not signed off yet (README).
+to the base top's by sign-off's frozen check. The revision top of run
+``top-hd`` d signs off with setup +8.8 ps at SS, hold +5.2 ps at FF and
+186.4 mW on the sustained workload at TT, against +9.0 ps, +5.3 ps and
+178.4 mW for the base top of run ``top-route`` r3p.
 
 Views
 -----

@@ -521,13 +521,13 @@ hold at the fast corner, and their DRC is the router's count.
      - 0
    * - :doc:`top-hd <top_hd>` d
      - functional ECO and two timing-ECO passes on run r3p (commit e6dd0df), clean clone
-     - ECO; views and sign-off not run
+     - sign-off PASS, ``frozen`` passing, recorded
      - 451.656 x 300.1
      - 
-     - 
-     - -9.0 after the first pass, +11.1 after the second (ECO's reading, SS)
+     - 5,924
+     - +8.8 (sign-off, SS)
      - 0
-     - +5.2 (FF, ECO's reading)
+     - +5.2 (FF)
      - 0
      - 0 (router)
 

@@ -213,5 +213,14 @@ changes and put in 2 delay cells, and its route ended with no violation
    [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 11.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 9.5 ps, 0 failing; ...
    [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 171.5 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 5.2 ps, 0 failing; ...
 
-The make was stopped after the second pass, so the revision top's hand-off
-views, its sign-off and its own checks have not run.
+The make then wrote the revision top's hand-off views and signed it off,
+recorded (``runs/top_hd/signoff_d.txt``)::
+
+   SIGNOFF PASS top_hd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passes with no change to pins, pin order, outline or clock tree
+against run r3p's final database. Setup +8.8 ps at SS, hold +5.2 ps at FF
+(+6.6 at TT, +9.5 at SS), port skew 37.2 ps, clock slew 51.6 ps, static
+drop 1.99%, 186.4 mW on the workload, 258,112 cells in all levels, DRC and
+LVS clean. The make was stopped in the revision's own checks, which have
+not run to their end, and the revision top's release run has not run.

@@ -32,9 +32,10 @@ b6f37f6, the revision slice (run `slice-hd` b) at c21eb7e, the top's
 synthesis to tree at c21eb7e and its global and detailed route at 4eaf7c4
 (run `top-route` r3), and the top's ECO, hand-off views and sign-off at
 e6dd0df (run `top-route` r3p); no input of an earlier stage changed in the
-later commits. The make at e6dd0df signed off all three and ran the own
-checks. The revision top (run `top-hd` d) has its functional ECO and both
-timing passes; its views and sign-off have not run. The run table is in
+later commits. The make at e6dd0df signed off all three, ran the base's
+own checks, and built and signed off the revision top (run `top-hd` d, its
+functional and timing ECOs on run r3p's database); it was stopped in the
+revision's own checks. The run table is in
 `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
 frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
@@ -43,19 +44,19 @@ frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | the same, every channel with non-zero r | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | +78.0 ps | `slice-route` r3, `slice-hd` b, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | +4.2 ps | `slice-route` r3, `slice-hd` b |
-| main clock, top | 1.0 GHz | +9.0 ps setup at SS, extracted | not signed off | `top-route` r3p, sign-off `slack` |
-| hold, top | met at every corner | +5.3 ps at FF, +6.5 at TT, +9.0 at SS | not signed off | `top-route` r3p |
+| main clock, top | 1.0 GHz | +9.0 ps setup at SS, extracted | +8.8 ps | `top-route` r3p, `top-hd` d, sign-off `slack` |
+| hold, top | met at every corner | +5.3 ps at FF, +6.5 at TT, +9.0 at SS | +5.2, +6.6, +9.5 ps | `top-route` r3p, `top-hd` d |
 | flat timing, top with slices | met | functional paths met (setup +9.0 ps, hold +5.3 ps); one scan-input path -1.0 ps at SS in func | not run | `top-route` r3p, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | 30,666 and 33,190 | sign-off `size`, `make check-targets-slice` |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um, 51.1% | the same outline, 55.3% | `slice-route` r3, `slice-hd` b |
-| top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels; 241,077 cells in all levels | the same outline and pins | `flow/top/config.mk`, sign-off `levels` |
+| top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels; 241,077 cells in all levels | the same outline, pins, pin order and clock tree (sign-off `frozen`); 258,112 cells | `flow/top/config.mk`, sign-off `levels` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | the same | bench, `make check-latency` |
 | SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3% | `make check-targets-slice`, `check-targets-top` |
-| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD; top 1.90% | slice 0.32% | sign-off `ir` |
-| clock slew | 60 ps at TT | slice 40.9 ps, top 51.6 ps | slice 49.7 ps | sign-off `clocks` |
-| port skew, top | 50 ps from the mean at SS | 33.5 ps | not signed off | sign-off `clocks`, `top-route` r3p |
-| power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW | sign-off `power` |
+| static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD; top 1.90% | slice 0.32%, top 1.99% | sign-off `ir` |
+| clock slew | 60 ps at TT | slice 40.9 ps, top 51.6 ps | slice 49.7 ps, top 51.6 ps | sign-off `clocks` |
+| port skew, top | 50 ps from the mean at SS | 33.5 ps | 37.2 ps | sign-off `clocks` |
+| power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.4 mW | sign-off `power` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | the same | sign-off `coverage` |
 | scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains, 72 of 72 through the top | 8 of 8 slice chains | `make scan-shift-slice`, `scan-shift-top` |
 
@@ -69,7 +70,10 @@ the revision slice on the frozen outline with its pins, pin order and
 outline held to the base slice by sign-off's `frozen` check (`SIGNOFF PASS
 slice_hd: 29 passed`, run `slice-hd` b) and the top (`SIGNOFF PASS top: 29
 passed`, run `top-route` r3p, `runs/top_route/signoff_r3p.txt`), each
-recorded into `runs/signoff.csv`, with their hand-off views. Both slices
+recorded into `runs/signoff.csv`, with their hand-off views. The revision
+top signs off too (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` d,
+`runs/top_hd/signoff_d.txt`, recorded), its pins, pin order, outline and
+clock tree held to run r3p's by `frozen`. Both slices
 pass the release bars (`signoff run --release`: `SIGNOFF PASS slice: 29
 passed`, `slice_hd: 30 passed`), and so does the top (`top: 30 passed`). The
 base's own checks pass but one: Vt mix, utilization, latency, the 8 slice
@@ -90,14 +94,9 @@ Open:
   it; the slice's hold cell behind the pin takes 209 ps in the flat
   netlist. No fix has run. So the base is signed off by `signoff` at both
   levels, but not closed: one own check fails.
-- The revision top (run `top-hd` d). Its functional ECO on run r3p made the
-  one change of the revision (CONFIG bit 4's read path). Its first timing
-  pass left setup at -9.0 ps on two register writes (`u_registers.select[20]`
-  to `write_value[19]` and `[3]`), and the second, on its extraction, ended
-  at +11.1 ps at SS and +5.2 ps hold at FF on the ECO's reading, both
-  routed with no violation. Its views, sign-off and own checks have not
-  run, so the revision top is not signed off and `make signoff` has not run
-  to its end.
+- The revision's own checks (`make hd-own-checks`) on the revision top of
+  run `top-hd` d, its `signoff run --release`, and so `make signoff` to its
+  end and the release itself, have not run.
 - `signoff run --release` passes on the slice, the revision slice and the
   base top (`SIGNOFF PASS top: 30 passed`, `runs/top_route/release_r3p.txt`);
   the revision top's has not run, and no release has been made.
