@@ -518,14 +518,15 @@ register-to-register paths.
 The revision
 ------------
 
-On the revision slice of run ``slice-hd`` a, ``make check-targets-slice``
-(with its own utilization window) and ``make scan-shift-slice`` pass: 10.3%
-SLVT, 55.3% utilization, 8 of 8 chains of 579 flops. Run ``slice-hd`` b
-repeats run a's sign-off figures, and the checks have not run on it. ``make
-hd-own-checks`` runs all five checks on the revision's final files, the
-top's with the revision top's, and waits for the revision top's sign-off,
-which has not run, so the revision's latency, flat timing and scan shift
-through the top have not run on a final database.
+The clean clone's make ran ``make hd-own-checks`` after the revision top's
+sign-off (run ``top-hd`` d, on run ``slice-hd`` b's slices). Vt mix and
+utilization pass at both levels (revision slice 10.3% SLVT of 33,190 cells
+and 55.3% against its 51 to 59%, top 5.3% of 53,592 and 26.9%), the latency
+is 16 cycles on I and 17 on Q, and the slice's 8 chains of 579 flops shift
+clean. The 72 chains through the revision top shift clean. Flat timing meets every
+functional path (setup +8.8 ps at SS, hold +4.2 ps at FF) and fails, as on
+the base, on one scan-input path into ``u_slice4`` from ``scan_in[42]``, at
+-4.2 ps in func at SS, from the same cause.
 
 Flat timing on run e10, reference and views
 -------------------------------------------

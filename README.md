@@ -94,9 +94,11 @@ Open:
   it; the slice's hold cell behind the pin takes 209 ps in the flat
   netlist. No fix has run. So the base is signed off by `signoff` at both
   levels, but not closed: one own check fails.
-- The revision's own checks (`make hd-own-checks`) on the revision top of
-  run `top-hd` d, its `signoff run --release`, and so `make signoff` to its
-  end and the release itself, have not run.
+- The revision's own checks pass but flat timing, which fails on the same
+  kind of path (`scan_in[42]` into `u_slice4`, -4.2 ps at SS in func), so
+  `make signoff` ends on flat timing at both revisions. The revision top's
+  `signoff run --release` and the release itself (release notes included)
+  have not run.
 - `signoff run --release` passes on the slice, the revision slice and the
   base top (`SIGNOFF PASS top: 30 passed`, `runs/top_route/release_r3p.txt`);
   the revision top's has not run, and no release has been made.
