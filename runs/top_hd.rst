@@ -222,5 +222,5 @@ recorded (``runs/top_hd/signoff_d.txt``)::
 against run r3p's final database. Setup +8.8 ps at SS, hold +5.2 ps at FF
 (+6.6 at TT, +9.5 at SS), port skew 37.2 ps, clock slew 51.6 ps, static
 drop 1.99%, 186.4 mW on the workload, 258,112 cells in all levels, DRC and
-LVS clean. The make was stopped in the revision's own checks, which have
-not run to their end, and the revision top's release run has not run.
+LVS clean. The make then ran the revision's own checks
+(``runs/own_checks.rst``); the revision top's release run has not run.

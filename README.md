@@ -34,8 +34,8 @@ synthesis to tree at c21eb7e and its global and detailed route at 4eaf7c4
 e6dd0df (run `top-route` r3p); no input of an earlier stage changed in the
 later commits. The make at e6dd0df signed off all three, ran the base's
 own checks, and built and signed off the revision top (run `top-hd` d, its
-functional and timing ECOs on run r3p's database); it was stopped in the
-revision's own checks. The run table is in
+functional and timing ECOs on run r3p's database), and ran the
+revision's own checks; it ends failing only on flat timing. The run table is in
 `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
 frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
