@@ -525,8 +525,9 @@ and 55.3% against its 51 to 59%, top 5.3% of 53,592 and 26.9%), the latency
 is 16 cycles on I and 17 on Q, and the slice's 8 chains of 579 flops shift
 clean. The 72 chains through the revision top shift clean. Flat timing meets every
 functional path (setup +8.8 ps at SS, hold +4.2 ps at FF) and fails, as on
-the base, on one scan-input path into ``u_slice4`` from ``scan_in[42]``, at
--4.2 ps in func at SS, from the same cause.
+the base, on one scan-input path from ``scan_in[42]`` into ``u_slice4``
+(to ``u_update.g_entry[1].middle[13]``, through the same slice pin), at
+-4.2 ps in func at SS.
 
 Flat timing on run e10, reference and views
 -------------------------------------------
