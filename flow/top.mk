@@ -127,6 +127,9 @@ TOP_ECO_DELAY_CELL ?= HB4xp67_ASAP7_75t_L
 # buffers beside loads over 90% of the slew limit
 TOP_ECO_SLEW_CELL ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_SLEW_MARGIN ?= 10
+# slice inputs over this at any corner get a buffer halfway from their
+# driver; every data input of run top-route r3p was under it at SS
+TOP_ECO_PIN_SLEW ?= 60
 # beside the slowest stage of a path that misses setup
 TOP_ECO_STRONG_CELL ?= BUFx12f_ASAP7_75t_L
 TOP_ECO_HOLD_MARGIN ?= 5
@@ -138,7 +141,7 @@ TOP_ECO_SKEW_TARGET ?= 20
 # the router's result is repeated exactly only at the same thread count
 TOP_ECO_THREADS ?= 7
 TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_STRONG_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN \
-	TOP_ECO_SKEW_LIMIT TOP_ECO_SKEW_TARGET
+	TOP_ECO_SKEW_LIMIT TOP_ECO_SKEW_TARGET TOP_ECO_PIN_SLEW
 # The stamp takes in this file too, for the settings above.
 $(TOP_ECO_FIRST)/results/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/final $(call stamp,$(TOP_STAMPS)/eco,\
 		$(call top_sources,top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))

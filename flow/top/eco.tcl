@@ -89,6 +89,14 @@ for {set round 0} {$round < 2} {incr round} {
 utl::info FLW 995 "ECO: $::slew_count buffers beside loads over [expr {round($factor * 100)}]% of the slew limit"
 step_done "slew buffers"
 
+# Slew at the slice inputs, in up to two rounds
+set ::pin_count 0
+for {set round 0} {$round < 2} {incr round} {
+  if {[slice_pin_buffers $::env(TOP_ECO_PIN_SLEW) $slew_cell] == 0} break
+}
+utl::info FLW 975 "ECO: $::pin_count buffers before slice inputs over $::env(TOP_ECO_PIN_SLEW) ps"
+step_done "slice input buffers"
+
 # Setup, on endpoints under TOP_ECO_SETUP_MARGIN at the slow corner (10 ps:
 # the placement estimates of the edited nets read 5 to 10 ps optimistic on
 # run f3g).

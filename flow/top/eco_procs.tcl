@@ -277,6 +277,37 @@ proc slew_buffers {factor cell} {
   return $added
 }
 
+# Slew at the slice inputs
+#
+# The slice views' setup and hold values hold for inputs driven with no slew
+# (flow/slice/views.tcl). At SS the slice's own path from scan_in[2] to its
+# first register grows by 73 ps from 0 to 292 ps of input slew (run
+# slice-route r3). On run top-route r3p the top drove u_slice4/scan_in[2]
+# through a BUFx2 hold buffer 131 um away, at 292 ps, and flat timing missed
+# there by 1.0 ps where the views read +88.6. Each slice input over limit ps
+# at any corner gets a buffer halfway from its driver: on that pin, the
+# placement estimate gave 58 ps at the pin for 4.9 ps more delay in the top.
+# Returns the number of buffers.
+proc slice_pin_buffers {limit cell} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach inst [get_cells -filter "ref_name == csyn_slice"] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $limit} continue
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [toward_driver $net {*}[pins_centre [list $pin]] 40] \
+        -buffer_name ${::eco_tag}pin_$::pin_count -net_name ${::eco_tag}pin_net_$::pin_count
+      incr ::pin_count
+      incr added
+    }
+  }
+  return $added
+}
+
 # Setup: on the worst path into an endpoint, one change. A slice output over
 # 8 fF gets a buffer beside it. Otherwise, where a wire on the path adds over
 # 15 ps, a buffer halfway along it drives the path's load alone. Otherwise,
