@@ -530,6 +530,28 @@ hold at the fast corner, and their DRC is the router's count.
      - +5.2 (FF)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` r3s
+     - run r3's route with the ECO of 9b44044 (buffers before slice inputs over 60 ps), clean clone
+     - sign-off PASS, recorded; flat timing -2.0 ps on one scan path
+     - 451.656 x 300.1
+     - 
+     - 5,927
+     - +7.4 (sign-off, SS)
+     - 0
+     - +5.2 (FF)
+     - 0
+     - 0
+   * - :doc:`top-hd <top_hd>` e
+     - functional ECO and two timing-ECO passes on run r3s (commit 9b44044), clean clone
+     - sign-off PASS, ``frozen`` passing, recorded; flat timing passes
+     - 451.656 x 300.1
+     - 
+     - 5,931
+     - +10.8 (sign-off, SS)
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

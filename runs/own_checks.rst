@@ -10,14 +10,15 @@ seen to fail on a bad input that the project keeps in ``tests/cases/``. The
 make targets are in ``scripts/checks.mk``, with the databases as variables.
 
 The figures below are from the clean clone's ``make -k -j2 signoff`` at
-commit e6dd0df: the slice of run ``slice-route`` r3, the top of run
-``top-route`` r3p, and sign-off's netlists and extraction of both
-(``build/signoff_slice``, ``build/signoff_top``). The make ran
-``own-checks`` and ``own-checks-bad`` after the top's sign-off. The
-revision's own checks (``make hd-own-checks``) wait for the revision top,
-which has not been signed off, so its figures are still those of runs
-``slice-hd`` a and b. The sections after the table keep the earlier runs on
-which each check was written, each under the run that it read.
+commit 9b44044: the slice of run ``slice-route`` r3, the top of run
+``top-route`` r3s, the revision slice of run ``slice-hd`` b and the
+revision top of run ``top-hd`` e, on sign-off's netlists and extraction of
+each (``build/signoff_*``). The make ran ``own-checks`` and
+``own-checks-bad`` after the top's sign-off and ``hd-own-checks`` after the
+revision top's (``runs/top_route/checks_r3s.txt``,
+``runs/top_hd/checks_e.txt``). The sections after the table keep the
+earlier runs on which each check was written, each under the run that it
+read.
 
 .. list-table::
    :header-rows: 1
@@ -25,49 +26,76 @@ which each check was written, each under the run that it read.
    * - check
      - make target
      - target
-     - figure (runs slice-route r3, top-route r3p)
+     - base (runs slice-route r3, top-route r3s)
+     - revision (runs slice-hd b, top-hd e)
      - result
    * - SLVT share of cells
      - ``check-targets-slice``, ``check-targets-top``
      - at most 25% at each level
-     - slice 8.9% of 30,754 cells, top 5.3% of 53,545 (revision slice 10.3%, run slice-hd a)
+     - slice 8.9% of 30,754 cells, top 5.3% of 53,611
+     - slice 10.3% of 33,190, top 5.4% of 53,650
      - pass
    * - utilization
      - ``check-targets-slice``, ``check-targets-top``
-     - slice 47 to 55%, top at most 70%
-     - slice 51.1%, top 26.9% (revision slice 55.3% against its 51 to 59%)
+     - slice 47 to 55% (revision 51 to 59%), top at most 70%
+     - slice 51.1%, top 27.0%
+     - slice 55.3%, top 27.0%
      - pass
    * - latency, slice pins to ``jtx_data``
      - ``check-latency``
      - the table's 16 cycles, at most 21
      - 16 cycles on I, 17 on Q, all eight slices
+     - the same
      - pass
    * - flat timing, both modes, three corners
      - ``flat-timing``
      - no negative setup or hold slack, functional and scan paths apart
-     - functional: setup +9.0 ps at SS, hold +5.3 ps at FF, the same endpoints as sign-off's; slice pins +415.8 and +20.1 ps. Scan paths in func at SS: setup -1.0 ps at 1 endpoint (``scan_in[42]`` to ``u_slice4/u_stream.u_mixer.round_word[31]/SI``)
-     - FAIL, 5 of 6 sessions clean (listed in ``signoff/pending``)
+     - functional: setup +13.2 ps at SS, hold +7.4 ps at SS and +5.2 ps at FF. Scan paths in func at SS: setup -2.0 ps at 1 endpoint (``scan_in[70]`` through ``u_slice7/scan_in[6]`` to ``u_slice7/u_visit.channel_s1[4]/SI``)
+     - functional: setup +13.3 ps, hold +7.3 ps at SS and +4.2 ps at FF; scan paths +1.3 ps at SS
+     - base FAIL, 5 of 6 sessions clean (listed in ``signoff/pending``); revision pass
    * - scan shift, slice
      - ``scan-shift-slice``
      - every chain shifts its pattern through
      - 8 of 8 chains, 538 and 539 flops
+     - 8 of 8 chains, 579 flops
      - pass
    * - scan shift, top
      - ``scan-shift-top``
      - every one of the 72 chains
      - 72 of 72 chains, lengths 97 to 877, 1,882 cycles
+     - 72 of 72 chains
      - pass
    * - the checks' bad cases
      - ``own-checks-bad``
      - each check fails on its planted fault
      - all six fail as they should: SLVT-heavy copy 72.1%, latency table 17 cycles, renamed SPEF net, slice register as port reference, chain-order file one flop short, cut scan input
+     - not run on the revision
      - pass
 
-The flat miss is a path that the top's own timing with the slices as
-Liberty views reads at +88.6 ps at the slice pin (one session at SS on the
-route's SPEF, with the constraints as sign-off reads them; sign-off's worst
-setup path is elsewhere, at +9.0 ps). The top drives ``u_slice4/scan_in[2]``
-through one of the flow's hold buffers (``hold13524``, a BUFx2) over
+The base's flat miss (run r3s) is a scan-input path that sign-off reads at
++7.4 ps with the slices' Liberty views, its worst setup path. Both take the
+port budget from the same register, and the data reach the slice pin
+within 0.5 ps of each other. The slice view's setup value at
+``u_slice7/scan_in[6]`` is -36.4 ps against about -28.7 ps in the flat
+netlist: the view is written with an undriven input, so it sees neither the
+pin's 17.7 ps of slew (about 3.7 ps) nor the delay of the slice's input
+wire behind the top's buffer. The clock reaches the slice pin 2.2 ps later
+with the view's pin load. The full record is in ``runs/top_route.rst``
+("Run r3s").
+
+Run r3p's flat miss
+-------------------
+
+On run ``top-route`` r3p (commit e6dd0df), the flat check missed one path
+in func at SS by 1.0 ps, ``scan_in[42]`` to
+``u_slice4/u_stream.u_mixer.round_word[31]/SI``.
+
+It is a path that the top's own timing with the slices as Liberty views
+read at +88.6 ps at the slice pin, in one session at SS on the route's
+SPEF that read the constraints before the SPEF, so that its port budgets
+counted from a register 25.4 ps earlier than sign-off's (about +63 ps as
+sign-off counts; sign-off's worst setup path was elsewhere, at +9.0 ps).
+The top drives ``u_slice4/scan_in[2]`` through one of the flow's hold buffers (``hold13524``, a BUFx2) over
 25.6 fF of wire, and the pin sees a 292 ps rising and 252 ps falling slew at
 SS, under the 320 ps limit. Inside the slice the pin drives a hold cell
 (``hold2510``, HB4xp67), which the flat netlist times at 209 ps with that
@@ -77,10 +105,9 @@ slew that the top delivers. At the pin, the view's required time is about
 137 ps later than the flat netlist's, and the top's own part of the path
 reads about 70 ps slower with the view's pin than in the flat netlist. The
 flat netlist is the nearer to the silicon, so the miss is the design's,
-not the check's. No fix has run yet. Two that follow from the cause are a
-slew bound at the slices' input pins in the top's ECO, near the slew at
-which the views are written, and views whose input constraints depend on
-the slew. Read in the same session, 37 of the slices' 344 input pins (clock
+not the check's. Two fixes follow from the cause: a slew bound at the
+slices' input pins in the top's ECO, which run r3s tried, and views whose
+input constraints depend on the slew. Read in the same session, 37 of the slices' 344 input pins (clock
 pins aside) see over 60 ps at SS and 13 over 150 ps, all of them
 ``scan_in`` and ``scan_en`` pins, the worst ``u_slice4/scan_in[2]``,
 ``[3]`` and ``[1]`` at 292, 256 and 217 ps.

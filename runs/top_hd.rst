@@ -224,3 +224,45 @@ against run r3p's final database. Setup +8.8 ps at SS, hold +5.2 ps at FF
 drop 1.99%, 186.4 mW on the workload, 258,112 cells in all levels, DRC and
 LVS clean. The make then ran the revision's own checks
 (``runs/own_checks.rst``); the revision top's release run has not run.
+
+Run e: the revision on run r3s
+------------------------------
+
+Run e is the revision part of the clean clone's ``make -k -j2 signoff`` at
+commit 9b44044, on run ``top-route`` r3s's database, whose ECO had put
+buffers before the slices' slow inputs. The functional ECO made the same
+change as on run r3p::
+
+   [INFO FLW-0925] functional ECO: 1 endpoints changed in function: {u_registers.response_data[4]$_SDFF_PN0_/D}
+   [INFO FLW-0922] functional ECO: 27 cells added (13 revision buffers left out), 12 removed, 97 nets changed, 0 old wires and 147 neighbour wires destroyed
+
+The first timing-ECO pass found no slice input over 60 ps, made 3 setup
+changes (Vt swaps on the paths to ``u_slice6/scan_in[7]``,
+``u_slice4/scan_in[7]`` and ``u_slice6/scan_in[0]``) and put in 25 delay
+cells; the second made 3 more setup changes and no delay cell. Both routes
+ended with no violation (2,345 and 1,624 s on 7 threads)::
+
+   first pass:
+   [INFO FLW-0980] before, fast, ports as sign-off reads them: setup WNS 171.3 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS -63.9 ps, 20 failing; ...
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -6.9 ps, TNS -6.9 ps, 1 endpoints failing; hold WNS 7.3 ps, 0 failing; ...
+   second pass:
+   [INFO FLW-0957] ECO setup: 6 gates to super-low Vt on the path to u_registers.write_value[19]$_DFF_P_/D, -6.9 ps before and 26.0 ps after
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 13.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 7.3 ps, 0 failing; ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 171.3 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 5.3 ps, 0 failing; ...
+
+Sign-off, recorded (``runs/top_hd/signoff_e.txt``)::
+
+   SIGNOFF PASS top_hd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passes with no change to pins, pin order, outline or clock tree
+against run r3s's final database. Setup +10.8 ps at SS (``scan_in[40]`` to
+``u_slice4/scan_in[0]``), hold +5.3 ps at FF (+5.2 at TT, +7.3 at SS), port
+skew 34.8 ps, clock slew 51.6 ps, static drop 1.99% (VDD) and 1.96% (VSS),
+186.5 mW on the workload, 258,112 cells in all levels, DRC and LVS clean.
+The worst data slew is 309.6 ps at SS (limit 320), on ``eco_hd_26/A``, a
+cell of the functional ECO.
+
+The revision's own checks all pass (``runs/top_hd/checks_e.txt``), flat
+timing among them: functional setup +13.3 ps and hold +7.3 ps at SS, hold
++4.2 ps at FF; scan paths +1.3 ps at SS.
+

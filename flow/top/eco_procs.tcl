@@ -165,10 +165,11 @@ proc port_endpoints {kind corner limit path_count} {
 # Endpoints under the setup margin at one corner, slice inputs under the
 # margin and pin_margin more. The slice views read the slices' inputs
 # optimistic: on run top-route r3s, sign-off gave +7.4 ps on the path from
-# scan_in[70] to u_slice7/scan_in[6] and flat timing -2.0 ps, of which
-# about 4 ps is the pin's 18 ps of slew (flow/slice/views.tcl writes the
-# views without one) and the rest the slice's input wire, which the top's
-# buffer drives in the flat netlist and an ideal source in the view.
+# scan_in[70] to u_slice7/scan_in[6] and flat timing -2.0 ps. Of the 9.4 ps,
+# 7.7 ps is the view's setup value, about half of it the pin's 18 ps of slew
+# (flow/slice/views.tcl writes the views without one) and half the slice's
+# input wire, which the top's buffer drives in the flat netlist and an
+# ideal source in the view; 2.2 ps is the clock at the slice pin.
 proc setup_endpoints {corner margin pin_margin} {
   set ends {}
   dict for {pin slack} [port_endpoints max $corner [expr {$margin + $pin_margin}] 200] {

@@ -17,98 +17,101 @@ it): the navigation store against the west edge, the two context-macro
 stacks facing each other across the carrier corridor, and the signal pins on
 the south edge.
 
-![Routed top, run top-route r3p](runs/top_route/top_routed_r3p.png)
+![Routed top, run top-route r3s](runs/top_route/top_routed_r3s.png)
 
-The routed top (run `top-route` r3p, 451.656 x 300.1 um): two rows of four
+The routed top (run `top-route` r3s, 451.656 x 300.1 um): two rows of four
 slices with 12 um channels, the sample path in the east band and the
 transport pins on the east edge.
 
 ## Targets and results
 
 The figures come from one clean clone (`build/` linked to an empty folder)
-and its `make -k -j2 signoff`, whose content stamps rerun a stage whenever
-its inputs change. The slice (run `slice-route` r3) was built at commit
-b6f37f6, the revision slice (run `slice-hd` b) at c21eb7e, the top's
-synthesis to tree at c21eb7e and its global and detailed route at 4eaf7c4
-(run `top-route` r3), and the top's ECO, hand-off views and sign-off at
-e6dd0df (run `top-route` r3p); no input of an earlier stage changed in the
-later commits. The make at e6dd0df signed off all three, ran the base's
-own checks, and built and signed off the revision top (run `top-hd` d, its
-functional and timing ECOs on run r3p's database), and ran the
-revision's own checks; it ends failing only on flat timing. The run table is in
-`runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
-frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
+and its `make -k -j2 signoff` at commit 9b44044, whose content stamps rerun
+a stage whenever its inputs change. The slice (run `slice-route` r3) was
+built at commit b6f37f6, the revision slice (run `slice-hd` b) at c21eb7e,
+the top's synthesis to tree at c21eb7e and its global and detailed route at
+4eaf7c4 (run `top-route` r3), with no input of those stages changed since;
+the top's ECO, hand-off views and sign-off (run `top-route` r3s) and the
+revision top (run `top-hd` e, functional and timing ECOs on run r3s's
+database) ran in that make. It signed off all four levels, ran the own
+checks of both revisions, and ends failing only on the base's flat timing.
+Commit 1d01b66 and later change the top's ECO, so a make at the head of
+the branch reruns it; that has not run in a clean clone. The run table is
+in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL
+is frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
 | target | specification | base | high-dynamics | run or check |
 |---|---|---|---|---|
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | the same, every channel with non-zero r | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | +78.0 ps | `slice-route` r3, `slice-hd` b, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | +4.2 ps | `slice-route` r3, `slice-hd` b |
-| main clock, top | 1.0 GHz | +9.0 ps setup at SS, extracted | +8.8 ps | `top-route` r3p, `top-hd` d, sign-off `slack` |
-| hold, top | met at every corner | +5.3 ps at FF, +6.5 at TT, +9.0 at SS | +5.2, +6.6, +9.5 ps | `top-route` r3p, `top-hd` d |
-| flat timing, top with slices | met | functional paths met (setup +9.0 ps, hold +5.3 ps); one scan-input path -1.0 ps at SS in func | not run | `top-route` r3p, `make flat-timing` |
+| main clock, top | 1.0 GHz | +7.4 ps setup at SS, extracted | +10.8 ps | `top-route` r3s, `top-hd` e, sign-off `slack` |
+| hold, top | met at every corner | +5.2 ps at FF, +5.2 at TT, +7.4 at SS | +5.3, +5.2, +7.3 ps | `top-route` r3s, `top-hd` e |
+| flat timing, top with slices | met | functional paths met (setup +13.2 ps, hold +5.2 ps at FF); one scan-input path -2.0 ps at SS in func | met: functional +13.3 ps, hold +4.2 ps at FF; scan +1.3 ps | `top-route` r3s, `top-hd` e, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | 30,666 and 33,190 | sign-off `size`, `make check-targets-slice` |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um, 51.1% | the same outline, 55.3% | `slice-route` r3, `slice-hd` b |
 | top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels; 241,077 cells in all levels | the same outline, pins, pin order and clock tree (sign-off `frozen`); 258,112 cells | `flow/top/config.mk`, sign-off `levels` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | the same | bench, `make check-latency` |
-| SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3% | `make check-targets-slice`, `check-targets-top` |
+| SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3%, top 5.4% | `make check-targets-slice`, `check-targets-top` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD; top 1.90% | slice 0.32%, top 1.99% | sign-off `ir` |
 | clock slew | 60 ps at TT | slice 40.9 ps, top 51.6 ps | slice 49.7 ps, top 51.6 ps | sign-off `clocks` |
-| port skew, top | 50 ps from the mean at SS | 33.5 ps | 37.2 ps | sign-off `clocks` |
-| power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.4 mW | sign-off `power` |
+| port skew, top | 50 ps from the mean at SS | 32.7 ps | 34.8 ps | sign-off `clocks` |
+| power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.5 mW | sign-off `power` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | the same | sign-off `coverage` |
-| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains, 72 of 72 through the top | 8 of 8 slice chains | `make scan-shift-slice`, `scan-shift-top` |
+| scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains, 72 of 72 through the top | the same | `make scan-shift-slice`, `scan-shift-top` |
 
 ## What is closed and what is open
 
 Closed: the specification, the review table and the RTL of both levels,
 which is frozen; the bit-exact model; both benches with coverage and the
 mutant bars in CI, on both revisions; the four-state run. From the clean
-clone, the slice (`SIGNOFF PASS slice: 28 passed`, run `slice-route` r3),
-the revision slice on the frozen outline with its pins, pin order and
-outline held to the base slice by sign-off's `frozen` check (`SIGNOFF PASS
-slice_hd: 29 passed`, run `slice-hd` b) and the top (`SIGNOFF PASS top: 29
-passed`, run `top-route` r3p, `runs/top_route/signoff_r3p.txt`), each
-recorded into `runs/signoff.csv`, with their hand-off views. The revision
-top signs off too (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` d,
-`runs/top_hd/signoff_d.txt`, recorded), its pins, pin order, outline and
-clock tree held to run r3p's by `frozen`. Both slices
-pass the release bars (`signoff run --release`: `SIGNOFF PASS slice: 29
-passed`, `slice_hd: 30 passed`), and so does the top (`top: 30 passed`). The
-base's own checks pass but one: Vt mix, utilization, latency, the 8 slice
-chains and the top's chains, and the bad cases (`runs/own_checks.rst`).
+clone's make at 9b44044: the slice (`SIGNOFF PASS slice: 28 passed`, run
+`slice-route` r3), the revision slice on the frozen outline with its pins,
+pin order and outline held to the base slice by sign-off's `frozen` check
+(`SIGNOFF PASS slice_hd: 29 passed`, run `slice-hd` b), the top (`SIGNOFF
+PASS top: 29 passed`, run `top-route` r3s, `runs/top_route/signoff_r3s.txt`)
+and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` e,
+`runs/top_hd/signoff_e.txt`), its pins, pin order, outline and clock tree
+held to run r3s's by `frozen`; each recorded into `runs/signoff.csv`, with
+their hand-off views. The revision passes every own check, flat timing
+included (`runs/top_hd/checks_e.txt`). The base passes all but flat timing
+(`runs/top_route/checks_r3s.txt`). Both slices pass the release bars
+(`signoff run --release`: `SIGNOFF PASS slice: 29 passed`, `slice_hd: 30
+passed`, at 9b44044).
 
-The top's ECO moves port registers that sit over 30 ps after their clock's
-mean on the extracted clock up their leaf. Run r3's ECO without that step
-ended sign-off on one miss, `u_dispatcher_reset/stage[0]` 53.4 ps after the
-mean against 50 (`runs/top_route/signoff_r3.txt`); the global-route stage's
-estimate had put it within its own 40 ps.
+The top's ECO puts a buffer before each slice input over 60 ps of slew,
+since the slices' views are written for an input without slew; on run r3p
+the top drove `u_slice4/scan_in[2]` at 292 ps, and the slice's own path
+behind it took 73 ps more than its view allows for. It also moves port
+registers that sit over 30 ps after their clock's mean on the extracted
+clock up their leaf.
 
 Open:
 - Flat timing of the base (`signoff/pending`). In func at SS, one path from
-  `scan_in[42]` into `u_slice4` misses setup by 1.0 ps in the flat netlist,
-  where the top's timing with the slices' views reads +88.6 ps. The top
-  drives that slice pin through a BUFx2 hold buffer over 25.6 fF at 292 ps
-  of slew, and the slice's view holds scalar setup values that cannot follow
-  it; the slice's hold cell behind the pin takes 209 ps in the flat
-  netlist. No fix has run. So the base is signed off by `signoff` at both
-  levels, but not closed: one own check fails.
-- The revision's own checks pass but flat timing, which fails on the same
-  kind of path (`scan_in[42]` into `u_slice4`, -4.2 ps at SS in func), so
-  `make signoff` ends on flat timing at both revisions. The revision top's
-  `signoff run --release` and the release itself (release notes included)
-  have not run.
-- `signoff run --release` passes on the slice, the revision slice and the
-  base top (`SIGNOFF PASS top: 30 passed`, `runs/top_route/release_r3p.txt`);
-  the revision top's has not run, and no release has been made.
+  `scan_in[70]` through `u_slice7/scan_in[6]` misses setup by 2.0 ps in the
+  flat netlist, where sign-off reads +7.4 ps with the slices' views: the
+  view's setup value at the pin is 7.7 ps optimistic (the pin's 17.7 ps of
+  slew and the slice's input wire, which the view drives from an ideal
+  source). Run r3p's miss at `u_slice4/scan_in[2]` (-1.0 ps) is gone. So
+  the base is signed off by `signoff` at both levels, but not closed: one
+  own check fails, and `make signoff` ends on it. The ECO of run r3s put
+  the halfway buffers of long nets over slices, where legalization moved
+  them up to 50 um and lengthened those nets by up to 95 um; commit 1d01b66
+  places them clear of the slices and gives paths into slice inputs 10 ps
+  more setup margin.
+- No release 1.0: it waits for the base's flat timing. `signoff run
+  --release` on the two tops at 9b44044 is recorded in `runs/index.rst`.
 - Run r3's clock tree is later than run e's by 76 ps on the registers' mean
   at the tree stage: run e's `clk_tap2` stood 55 um from where the tree
   script puts it, closer to the sample path's phase gates, and run r3's
   reaches them through two more wire buffers (`runs/top_route.rst`). What
   moved run e's tap buffers was not traced.
-- CI passed in 1,121 s on commit e2242b1; later commits change the top's ECO
-  and hand-off recipe and records, which CI does not run.
+- A comment in `flow/top/legalize.tcl` says that a fourth attempt lifts the
+  5 um bound; a fifth unbounded attempt follows it. The file is in the
+  global-route stage's content stamp and was left as it is.
+- CI passed on commit 92547d6; later commits change the top's ECO and
+  records, which CI does not run.
 
 ## Tools
 
@@ -123,7 +126,7 @@ Verilog, KLayout, Python 3 with NumPy and pytest, and patch.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, the slice through placement with its floorplan check, and `signoff run --early` on every level |
 | `make -k -j2 signoff` | rebuilds both levels of both revisions from the checkout to GDS (the revision's slice on the base's floorplan, its top as functional and timing ECOs of the base top's database), runs `signoff run` on each, then the own checks on both revisions and their failing cases |
-| `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): port registers late on the extracted clock moved up their leaf, slew buffers, super-low-Vt swaps and buffers on paths that miss setup, delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
+| `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): port registers late on the extracted clock moved up their leaf, slew buffers, buffers before slice inputs over 60 ps, super-low-Vt swaps and buffers on paths that miss setup, delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
 | `make handoff` | hand-off views of both levels of both revisions: GDS, LEF, Liberty, SPEF and stand-alone SDC per corner, netlist |
 | `make own-checks`, `make own-checks-bad`, `make hd-own-checks` | Vt mix, utilization, latency, flat timing and scan shift on the final databases, each check on its planted fault, and the same checks on the revision |
 | `make hd-tree`, `make slice-hd`, `make top-hd-functional`, `make top-hd` | the revision's patched copy in `build/hd/tree`, its slice flow in `build/slice_hd`, and its top from the base top's final database in `build/top_hd` |
