@@ -541,6 +541,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +5.2 (FF)
      - 0
      - 0
+   * - :doc:`top-route <top_route>` r3t
+     - run r3's route with the ECO of 1d01b66 (slice-input buffers clear of the slices, 10 ps more margin at slice inputs), trial outside make
+     - first ECO pass stopped in detailed route at 1 violation (43 iterations, 92 minutes)
+     - 451.656 x 300.1
+     - 
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1 (router)
    * - :doc:`top-hd <top_hd>` e
      - functional ECO and two timing-ECO passes on run r3s (commit 9b44044), clean clone
      - sign-off PASS, ``frozen`` passing, recorded; flat timing passes

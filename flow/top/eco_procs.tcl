@@ -162,34 +162,6 @@ proc port_endpoints {kind corner limit path_count} {
   return $ends
 }
 
-# Endpoints under the setup margin at one corner, slice inputs under the
-# margin and pin_margin more. The slice views read the slices' inputs
-# optimistic: on run top-route r3s, sign-off gave +7.4 ps on the path from
-# scan_in[70] to u_slice7/scan_in[6] and flat timing -2.0 ps. Of the 9.4 ps,
-# 7.7 ps is the view's setup value, about half of it the pin's 18 ps of slew
-# (flow/slice/views.tcl writes the views without one) and half the slice's
-# input wire, which the top's buffer drives in the flat netlist and an
-# ideal source in the view; 2.2 ps is the clock at the slice pin.
-proc setup_endpoints {corner margin pin_margin} {
-  set ends {}
-  dict for {pin slack} [port_endpoints max $corner [expr {$margin + $pin_margin}] 200] {
-    if {$slack < $margin || [slice_input $pin]} {
-      dict set ends $pin $slack
-    }
-  }
-  return $ends
-}
-
-# Whether an endpoint's name is an input pin of a slice
-proc slice_input {name} {
-  set parts [split $name /]
-  if {[llength $parts] != 2} {
-    return 0
-  }
-  set cell [get_cells -quiet [lindex $parts 0]]
-  return [expr {$cell ne "" && [get_property $cell ref_name] eq "csyn_slice"}]
-}
-
 # Endpoints under the hold margin at any corner, each with its worst slack
 proc port_short_endpoints {margin path_count} {
   set ends {}
@@ -313,13 +285,11 @@ proc slew_buffers {factor cell} {
 # slice-route r3). On run top-route r3p the top drove u_slice4/scan_in[2]
 # through a BUFx2 hold buffer 131 um away, at 292 ps, and flat timing missed
 # there by 1.0 ps where the views read +88.6. Each slice input over limit ps
-# at any corner gets a buffer halfway from its driver, or, where that point
-# lies over a slice, at the nearest point toward the pin clear of the
-# slices. Run r3s put the buffer at the halfway point itself: the
-# legalization moved those over slices up to 50 um, to the far side of a
-# channel, and their nets ran up to 95 um longer. Returns the number of
-# buffers.
+# at any corner gets a buffer halfway from its driver: on that pin, the
+# placement estimate gave 58 ps at the pin for 4.9 ps more delay in the top.
+# Returns the number of buffers.
 proc slice_pin_buffers {limit cell} {
+  set block [ord::get_db_block]
   set added 0
   foreach inst [get_cells -filter "ref_name == csyn_slice"] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
@@ -328,56 +298,14 @@ proc slice_pin_buffers {limit cell} {
       if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew <= $limit} continue
-      lassign [pins_centre [list $pin]] x y
-      lassign [toward_driver $net $x $y 40] hx hy
-      insert_buffer -buffer_cell $cell -load_pins $pin -location [clear_of_slices $hx $hy $x $y] \
+      insert_buffer -buffer_cell $cell -load_pins $pin \
+        -location [toward_driver $net {*}[pins_centre [list $pin]] 40] \
         -buffer_name ${::eco_tag}pin_$::pin_count -net_name ${::eco_tag}pin_net_$::pin_count
       incr ::pin_count
       incr added
     }
   }
   return $added
-}
-
-# The first point from (x, y) toward (tx, ty), in 0.5 um steps, that lies
-# outside every slice and its halo by 1 um; (tx, ty) itself, a slice pin on
-# the slice's edge, is taken as the point 1 um past the halo beside it.
-proc clear_of_slices {x y tx ty} {
-  set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set clear [expr {$::env(TOP_SLICE_HALO) + 1.0}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "csyn_slice"} continue
-    set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] / double($micron) - $clear}] [expr {[$box yMin] / double($micron) - $clear}] \
-      [expr {[$box xMax] / double($micron) + $clear}] [expr {[$box yMax] / double($micron) + $clear}]]
-  }
-  set length [expr {abs($tx - $x) + abs($ty - $y)}]
-  set steps [expr {max(1, int(ceil($length / 0.5)))}]
-  for {set k 0} {$k <= $steps} {incr k} {
-    set px [expr {$x + ($tx - $x) * $k / double($steps)}]
-    set py [expr {$y + ($ty - $y) * $k / double($steps)}]
-    set inside 0
-    foreach box $boxes {
-      lassign $box x0 y0 x1 y1
-      if {$px > $x0 && $px < $x1 && $py > $y0 && $py < $y1} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      return [list $px $py]
-    }
-  }
-  # the pin: 1 um past the halo, off the nearer of the box's lower and upper edges
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    if {$tx >= $x0 && $tx <= $x1 && $ty >= $y0 && $ty <= $y1} {
-      return [list $tx [expr {$ty - $y0 < $y1 - $ty ? $y0 : $y1}]]
-    }
-  }
-  return [list $tx $ty]
 }
 
 # Setup: on the worst path into an endpoint, one change. A slice output over

@@ -35,8 +35,8 @@ the top's ECO, hand-off views and sign-off (run `top-route` r3s) and the
 revision top (run `top-hd` e, functional and timing ECOs on run r3s's
 database) ran in that make. It signed off all four levels, ran the own
 checks of both revisions, and ends failing only on the base's flat timing.
-Commit 1d01b66 and later change the top's ECO, so a make at the head of
-the branch reruns it; that has not run in a clean clone. The run table is
+The flow at the head of the branch is 9b44044's (a trial ECO in between
+was taken out again), so a make there starts from the same stamps. The run table is
 in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL
 is frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
@@ -97,9 +97,11 @@ Open:
   the base is signed off by `signoff` at both levels, but not closed: one
   own check fails, and `make signoff` ends on it. The ECO of run r3s put
   the halfway buffers of long nets over slices, where legalization moved
-  them up to 50 um and lengthened those nets by up to 95 um; commit 1d01b66
-  places them clear of the slices and gives paths into slice inputs 10 ps
-  more setup margin.
+  them up to 50 um and lengthened those nets by up to 95 um. A trial of
+  commit 1d01b66 (run r3t), with the buffers clear of the slices and 10 ps
+  more setup margin into slice inputs, stopped in its first detailed route
+  on one M3 spacing violation to VSS that 43 iterations did not clear; its
+  timing was not read, and the flow is back at 9b44044's ECO.
 - No release 1.0: it waits for the base's flat timing. `signoff run
   --release` on the two tops at 9b44044 is recorded in `runs/index.rst`.
 - Run r3's clock tree is later than run e's by 76 ps on the registers' mean
