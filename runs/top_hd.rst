@@ -223,7 +223,7 @@ against run r3p's final database. Setup +8.8 ps at SS, hold +5.2 ps at FF
 (+6.6 at TT, +9.5 at SS), port skew 37.2 ps, clock slew 51.6 ps, static
 drop 1.99%, 186.4 mW on the workload, 258,112 cells in all levels, DRC and
 LVS clean. The make then ran the revision's own checks
-(``runs/own_checks.rst``); the revision top's release run has not run.
+(``runs/own_checks.rst``); no release run was made on run d.
 
 Run e: the revision on run r3s
 ------------------------------
@@ -266,3 +266,6 @@ The revision's own checks all pass (``runs/top_hd/checks_e.txt``), flat
 timing among them: functional setup +13.3 ps and hold +7.3 ps at SS, hold
 +4.2 ps at FF; scan paths +1.3 ps at SS.
 
+Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
+same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
+``frozen`` and ``record`` included (``runs/top_hd/release_e.txt``).

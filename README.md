@@ -36,9 +36,10 @@ revision top (run `top-hd` e, functional and timing ECOs on run r3s's
 database) ran in that make. It signed off all four levels, ran the own
 checks of both revisions, and ends failing only on the base's flat timing.
 The flow at the head of the branch is 9b44044's (a trial ECO in between
-was taken out again), so a make there starts from the same stamps. The run table is
-in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL
-is frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
+was taken out again), so a make there starts from the same stamps. The run
+table is in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`.
+The RTL is frozen at commit f644ea2; the revision's RTL is
+`eco/hd/rtl.patch`.
 
 | target | specification | base | high-dynamics | run or check |
 |---|---|---|---|---|
@@ -76,14 +77,17 @@ and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` e,
 held to run r3s's by `frozen`; each recorded into `runs/signoff.csv`, with
 their hand-off views. The revision passes every own check, flat timing
 included (`runs/top_hd/checks_e.txt`). The base passes all but flat timing
-(`runs/top_route/checks_r3s.txt`). Both slices pass the release bars
-(`signoff run --release`: `SIGNOFF PASS slice: 29 passed`, `slice_hd: 30
-passed`, at 9b44044).
+(`runs/top_route/checks_r3s.txt`). All four levels pass the release bars
+at 9b44044 (`signoff run --release`, each comparing its figures with
+`runs/signoff.csv`): `SIGNOFF PASS slice: 29 passed`, `slice_hd: 30
+passed`, `top: 30 passed` and `top_hd: 31 passed`
+(`runs/top_route/release_r3s.txt`, `runs/top_hd/release_e.txt`).
 
 The top's ECO puts a buffer before each slice input over 60 ps of slew,
 since the slices' views are written for an input without slew; on run r3p
 the top drove `u_slice4/scan_in[2]` at 292 ps, and the slice's own path
-behind it took 73 ps more than its view allows for. It also moves port
+behind it took 73 ps longer than with no slew, which is what its view
+assumes. It also moves port
 registers that sit over 30 ps after their clock's mean on the extracted
 clock up their leaf.
 
@@ -102,8 +106,8 @@ Open:
   more setup margin into slice inputs, stopped in its first detailed route
   on one M3 spacing violation to VSS that 43 iterations did not clear; its
   timing was not read, and the flow is back at 9b44044's ECO.
-- No release 1.0: it waits for the base's flat timing. `signoff run
-  --release` on the two tops at 9b44044 is recorded in `runs/index.rst`.
+- No release 1.0: it waits for the base's flat timing, which `signoff`
+  does not judge (its release bars pass at all four levels).
 - Run r3's clock tree is later than run e's by 76 ps on the registers' mean
   at the tree stage: run e's `clk_tap2` stood 55 um from where the tree
   script puts it, closer to the sample path's phase gates, and run r3's
