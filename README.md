@@ -116,6 +116,13 @@ Open:
 - A comment in `flow/top/legalize.tcl` says that a fourth attempt lifts the
   5 um bound; a fifth unbounded attempt follows it. The file is in the
   global-route stage's content stamp and was left as it is.
+- The comment on `slice_pin_buffers` in `flow/top/eco_procs.tcl` quotes
+  +88.6 ps for run r3p's path with the views, from a session whose port
+  reference was 25.4 ps earlier than sign-off's (about +63 ps as sign-off
+  counts), and does not say that halfway points over a slice are legalized
+  off it; the procedure also sets a variable that it never reads. The file
+  is in the ECO's content stamp, so a change would rerun the ECO of runs
+  r3s and `top-hd` e; it was left as it is.
 - CI passed on commit 92547d6; later commits change the top's ECO and
   records, which CI does not run.
 
