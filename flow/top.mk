@@ -134,6 +134,9 @@ TOP_ECO_PIN_SLEW ?= 60
 TOP_ECO_STRONG_CELL ?= BUFx12f_ASAP7_75t_L
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SETUP_MARGIN ?= 10
+# more at slice inputs, whose views read 9.4 ps optimistic on run top-route
+# r3s (flow/top/eco_procs.tcl, setup_endpoints)
+TOP_ECO_PIN_SETUP_MARGIN ?= 10
 # port registers over this after their clock's mean, at SS on extraction,
 # move up their leaf to within the target (sign-off: 50 ps)
 TOP_ECO_SKEW_LIMIT ?= 30
@@ -141,7 +144,7 @@ TOP_ECO_SKEW_TARGET ?= 20
 # the router's result is repeated exactly only at the same thread count
 TOP_ECO_THREADS ?= 7
 TOP_ECO_SETTINGS = TOP_ECO_DELAY_CELL TOP_ECO_SLEW_CELL TOP_ECO_STRONG_CELL TOP_ECO_SLEW_MARGIN TOP_ECO_HOLD_MARGIN TOP_ECO_SETUP_MARGIN \
-	TOP_ECO_SKEW_LIMIT TOP_ECO_SKEW_TARGET TOP_ECO_PIN_SLEW
+	TOP_ECO_SKEW_LIMIT TOP_ECO_SKEW_TARGET TOP_ECO_PIN_SLEW TOP_ECO_PIN_SETUP_MARGIN
 # The stamp takes in this file too, for the settings above.
 $(TOP_ECO_FIRST)/results/6_final.gds: $(TOP_RESULTS)/6_final.gds $(TOP_STAMPS)/final $(call stamp,$(TOP_STAMPS)/eco,\
 		$(call top_sources,top.mk top/eco.tcl top/eco_procs.tcl top/clock_branches.tcl top/legalize.tcl))

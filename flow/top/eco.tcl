@@ -99,7 +99,7 @@ step_done "slice input buffers"
 
 # Setup, on endpoints under TOP_ECO_SETUP_MARGIN at the slow corner (10 ps:
 # the placement estimates of the edited nets read 5 to 10 ps optimistic on
-# run f3g).
+# run f3g), slice inputs under TOP_ECO_PIN_SETUP_MARGIN more.
 # The second round takes only the first round's endpoints, since the
 # placement estimates of the first round's nets can show new ones.
 set ::setup_count 0
@@ -109,7 +109,7 @@ set first {}
 for {set ::setup_round 0} {$::setup_round < 2} {incr ::setup_round} {
   # names first: an edit frees the paths that the search returned
   set ends {}
-  set under [port_endpoints max $slow $::env(TOP_ECO_SETUP_MARGIN) 200]
+  set under [setup_endpoints $slow $::env(TOP_ECO_SETUP_MARGIN) $::env(TOP_ECO_PIN_SETUP_MARGIN)]
   set found [dict size $under]
   foreach endpoint [dict keys $under] {
     if {$::setup_round == 0} {

@@ -162,6 +162,33 @@ proc port_endpoints {kind corner limit path_count} {
   return $ends
 }
 
+# Endpoints under the setup margin at one corner, slice inputs under the
+# margin and pin_margin more. The slice views read the slices' inputs
+# optimistic: on run top-route r3s, sign-off gave +7.4 ps on the path from
+# scan_in[70] to u_slice7/scan_in[6] and flat timing -2.0 ps, of which
+# about 4 ps is the pin's 18 ps of slew (flow/slice/views.tcl writes the
+# views without one) and the rest the slice's input wire, which the top's
+# buffer drives in the flat netlist and an ideal source in the view.
+proc setup_endpoints {corner margin pin_margin} {
+  set ends {}
+  dict for {pin slack} [port_endpoints max $corner [expr {$margin + $pin_margin}] 200] {
+    if {$slack < $margin || [slice_input $pin]} {
+      dict set ends $pin $slack
+    }
+  }
+  return $ends
+}
+
+# Whether an endpoint's name is an input pin of a slice
+proc slice_input {name} {
+  set parts [split $name /]
+  if {[llength $parts] != 2} {
+    return 0
+  }
+  set cell [get_cells -quiet [lindex $parts 0]]
+  return [expr {$cell ne "" && [get_property $cell ref_name] eq "csyn_slice"}]
+}
+
 # Endpoints under the hold margin at any corner, each with its worst slack
 proc port_short_endpoints {margin path_count} {
   set ends {}
@@ -284,12 +311,25 @@ proc slew_buffers {factor cell} {
 # first register grows by 73 ps from 0 to 292 ps of input slew (run
 # slice-route r3). On run top-route r3p the top drove u_slice4/scan_in[2]
 # through a BUFx2 hold buffer 131 um away, at 292 ps, and flat timing missed
-# there by 1.0 ps where the views read +88.6. Each slice input over limit ps
-# at any corner gets a buffer halfway from its driver: on that pin, the
-# placement estimate gave 58 ps at the pin for 4.9 ps more delay in the top.
-# Returns the number of buffers.
+# there by 1.0 ps where sign-off read about +63. Each slice input over limit
+# ps at any corner gets a buffer on the nearest free sites outside the
+# slices' halos, within 20 um or else 60 um, toward its driver where two are
+# as near; with none, halfway from the driver as before. On run r3's route
+# the channel between u_slice1 and u_slice5 is 96% full from x 140 to 180
+# um (port registers and hold buffers), and four of 37 pins there have no
+# free sites within 20 um. Run top-route r3s
+# put the buffer halfway from the driver: those points over a slice were
+# legalized up to 50 um off and their nets ran up to 95 um longer, and the
+# pin's slew stayed up to 58 ps. Trial r3t put it at the first point clear
+# of the slices, where six before u_slice5's scan inputs found no room and
+# the legalization moved 126 placed cells around them. Returns the number
+# of buffers.
 proc slice_pin_buffers {limit cell} {
   set block [ord::get_db_block]
+  set width [[[$block getDataBase] findMaster [get_property $cell name]] getWidth]
+  if {![info exists ::free_rows]} {
+    set ::free_rows [row_occupancy]
+  }
   set added 0
   foreach inst [get_cells -filter "ref_name == csyn_slice"] {
     foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
@@ -298,14 +338,127 @@ proc slice_pin_buffers {limit cell} {
       if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
       set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
       if {$slew <= $limit} continue
-      insert_buffer -buffer_cell $cell -load_pins $pin \
-        -location [toward_driver $net {*}[pins_centre [list $pin]] 40] \
+      lassign [iterm_location $iterm] x y
+      set driver [list $x $y]
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [iterm_location $other]
+        }
+      }
+      set site [free_site $x $y {*}$driver $width 20.0]
+      if {$site eq ""} {
+        set site [free_site $x $y {*}$driver $width 60.0]
+      }
+      if {$site eq ""} {
+        utl::warn FLW 974 "ECO: no free sites within 60 um of [get_full_name $pin]; its buffer goes halfway from the driver"
+        set site [toward_driver $net $x $y 40]
+      }
+      insert_buffer -buffer_cell $cell -load_pins $pin -location $site \
         -buffer_name ${::eco_tag}pin_$::pin_count -net_name ${::eco_tag}pin_net_$::pin_count
       incr ::pin_count
       incr added
     }
   }
   return $added
+}
+
+# Placed cells by row: a dict from each row's y to its span and the spans
+# taken in it, in DBU. Slices with their halos and 1 um more, and placement
+# blockages, count as taken.
+proc row_occupancy {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set clear [expr {round(($::env(TOP_SLICE_HALO) + 1.0) * $micron)}]
+  set rows {}
+  set height 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set occupied {}
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] getName] eq "csyn_slice"} {
+      lappend keepouts [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+      continue
+    }
+    if {[string match FILL* [[$inst getMaster] getName]]} continue
+    for {set row_y [expr {[$box yMin] - ([$box yMin] % $height)}]} {$row_y < [$box yMax]} {incr row_y $height} {
+      dict lappend occupied $row_y [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    dict for {row_y spans} $rows {
+      if {$row_y + $height > $y0 && $row_y < $y1} {
+        dict lappend occupied $row_y [list $x0 $x1]
+      }
+    }
+  }
+  return [list $rows $occupied $height]
+}
+
+# Lower-left corner, in um, of the free span of width DBU nearest to (x, y)
+# within reach um, ties going to the one nearer the driver (dx, dy); a site
+# is left free on each side. The span is taken in ::free_rows. Empty if
+# there is none.
+proc free_site {x y dx dy width reach} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  lassign $::free_rows rows occupied height
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set px [expr {round($x * $micron)}]
+  set py [expr {round($y * $micron)}]
+  set qx [expr {round($dx * $micron)}]
+  set qy [expr {round($dy * $micron)}]
+  set span [expr {round($reach * $micron)}]
+  set best {}
+  set best_cost {}
+  dict for {row_y row_spans} $rows {
+    set cy [expr {$row_y + $height / 2}]
+    if {abs($cy - $py) > $span} continue
+    set taken [lsort -integer -index 0 [expr {[dict exists $occupied $row_y] ? [dict get $occupied $row_y] : {}}]]
+    foreach row_span $row_spans {
+      lassign $row_span r0 r1
+      set from $r0
+      foreach gap [concat $taken [list [list $r1 $r1]]] {
+        lassign $gap t0 t1
+        set to [expr {min($t0, $r1)}]
+        # the free span [from, to), a site clear at each end
+        set lo [expr {$from + $site}]
+        set hi [expr {$to - $site - $width}]
+        if {$hi >= $lo} {
+          set cx [expr {max($lo, min($hi, $px - $width / 2))}]
+          set cx [expr {$r0 + (($cx - $r0 + $site - 1) / $site) * $site}]
+          if {$cx <= $hi && abs($cx + $width / 2 - $px) <= $span} {
+            set near [expr {abs($cx + $width / 2 - $px) + abs($cy - $py)}]
+            set back [expr {abs($cx + $width / 2 - $qx) + abs($cy - $qy) - abs($px - $qx) - abs($py - $qy)}]
+            set cost [expr {$near + 0.5 * max(0, $back)}]
+            if {$best_cost eq "" || $cost < $best_cost} {
+              set best_cost $cost
+              set best [list $cx $row_y]
+            }
+          }
+        }
+        set from [expr {max($from, $t1)}]
+      }
+    }
+  }
+  if {$best eq ""} {
+    return {}
+  }
+  lassign $best cx row_y
+  dict lappend occupied $row_y [list $cx [expr {$cx + $width}]]
+  set ::free_rows [list $rows $occupied $height]
+  return [list [expr {$cx / double($micron)}] [expr {$row_y / double($micron)}]]
 }
 
 # Setup: on the worst path into an endpoint, one change. A slice output over
