@@ -552,6 +552,17 @@ hold at the fast corner, and their DRC is the router's count.
      - not read
      - 0
      - 1 (router)
+   * - :doc:`top-route <top_route>` r3u
+     - run r3's route with the ECO of 7764dd7 (slice-input buffers on free sites, 10 ps more margin at slice inputs), clean clone
+     - sign-off PASS, recorded; flat timing passes (scan +12.5 ps, functional +10.0 ps at SS)
+     - 451.656 x 300.1
+     - 
+     - 5,924
+     - +10.0 (sign-off, SS)
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
    * - :doc:`top-hd <top_hd>` e
      - functional ECO and two timing-ECO passes on run r3s (commit 9b44044), clean clone
      - sign-off PASS, ``frozen`` passing, recorded; flat timing passes
@@ -561,6 +572,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +10.8 (sign-off, SS)
      - 0
      - +5.3 (FF)
+     - 0
+     - 0 (router)
+   * - :doc:`top-hd <top_hd>` f
+     - functional ECO and two timing-ECO passes on run r3u (commit 7764dd7), clean clone
+     - sign-off PASS, ``frozen`` passing, recorded; flat timing passes (scan +1.1 ps at SS)
+     - 451.656 x 300.1
+     - 
+     - 5,928
+     - +7.4 (sign-off, SS)
+     - 0
+     - +4.7 (FF)
      - 0
      - 0 (router)
 

@@ -10,13 +10,13 @@ seen to fail on a bad input that the project keeps in ``tests/cases/``. The
 make targets are in ``scripts/checks.mk``, with the databases as variables.
 
 The figures below are from the clean clone's ``make -k -j2 signoff`` at
-commit 9b44044: the slice of run ``slice-route`` r3, the top of run
-``top-route`` r3s, the revision slice of run ``slice-hd`` b and the
-revision top of run ``top-hd`` e, on sign-off's netlists and extraction of
+commit 7764dd7: the slice of run ``slice-route`` r3, the top of run
+``top-route`` r3u, the revision slice of run ``slice-hd`` b and the
+revision top of run ``top-hd`` f, on sign-off's netlists and extraction of
 each (``build/signoff_*``). The make ran ``own-checks`` and
 ``own-checks-bad`` after the top's sign-off and ``hd-own-checks`` after the
-revision top's (``runs/top_route/checks_r3s.txt``,
-``runs/top_hd/checks_e.txt``). The sections after the table keep the
+revision top's (``runs/top_route/checks_r3u.txt``,
+``runs/top_hd/checks_f.txt``). The sections after the table keep the
 earlier runs on which each check was written, each under the run that it
 read.
 
@@ -26,19 +26,19 @@ read.
    * - check
      - make target
      - target
-     - base (runs slice-route r3, top-route r3s)
-     - revision (runs slice-hd b, top-hd e)
+     - base (runs slice-route r3, top-route r3u)
+     - revision (runs slice-hd b, top-hd f)
      - result
    * - SLVT share of cells
      - ``check-targets-slice``, ``check-targets-top``
      - at most 25% at each level
-     - slice 8.9% of 30,754 cells, top 5.3% of 53,611
-     - slice 10.3% of 33,190, top 5.4% of 53,650
+     - slice 8.9% of 30,754 cells, top 5.3% of 53,586
+     - slice 10.3% of 33,190, top 5.3% of 53,631
      - pass
    * - utilization
      - ``check-targets-slice``, ``check-targets-top``
      - slice 47 to 55% (revision 51 to 59%), top at most 70%
-     - slice 51.1%, top 27.0%
+     - slice 51.1%, top 26.9%
      - slice 55.3%, top 27.0%
      - pass
    * - latency, slice pins to ``jtx_data``
@@ -50,9 +50,9 @@ read.
    * - flat timing, both modes, three corners
      - ``flat-timing``
      - no negative setup or hold slack, functional and scan paths apart
-     - functional: setup +13.2 ps at SS, hold +7.4 ps at SS and +5.2 ps at FF. Scan paths in func at SS: setup -2.0 ps at 1 endpoint (``scan_in[70]`` through ``u_slice7/scan_in[6]`` to ``u_slice7/u_visit.channel_s1[4]/SI``)
-     - functional: setup +13.3 ps, hold +7.3 ps at SS and +4.2 ps at FF; scan paths +1.3 ps at SS
-     - base FAIL, 5 of 6 sessions clean (listed in ``signoff/pending``); revision pass
+     - functional: setup +10.0 ps at SS, hold +8.4 ps at SS and +5.4 ps at FF; scan paths +12.5 ps at SS
+     - functional: setup +9.4 ps, hold +8.5 ps at SS and +4.2 ps at FF; scan paths +1.1 ps at SS
+     - pass, 6 of 6 sessions clean in each
    * - scan shift, slice
      - ``scan-shift-slice``
      - every chain shifts its pattern through
@@ -72,7 +72,11 @@ read.
      - not run on the revision
      - pass
 
-The base's flat miss (run r3s) is a scan-input path that sign-off reads at
+Run r3s's flat miss
+-------------------
+
+On run ``top-route`` r3s (commit 9b44044) the base's flat check missed one
+path in func at SS by 2.0 ps. It is a scan-input path that sign-off reads at
 +7.4 ps with the slices' Liberty views, its worst setup path. Both take the
 port budget from the same register, and the data reach the slice pin
 within 0.5 ps of each other. The slice view's setup value at
@@ -81,7 +85,10 @@ netlist: the view is written with an undriven input, so it sees neither the
 pin's 17.7 ps of slew (about 3.7 ps) nor the delay of the slice's input
 wire behind the top's buffer. The clock reaches the slice pin 2.2 ps later
 with the view's pin load. The full record is in ``runs/top_route.rst``
-("Run r3s").
+("Run r3s"). Run r3u (commit 7764dd7) repairs paths into slice inputs to
+10 ps more setup margin than the rest and puts the slice-input buffers on
+free sites beside the pins (worst pin slew 42.1 ps at SS), and the base's
+flat check passes there (scan +12.5 ps, "Run r3u").
 
 Run r3p's flat miss
 -------------------

@@ -81,5 +81,7 @@ as run r3's, so the revision top's ``macros`` check compares equal masters.
 Signed off again by the same clone's ``make -k -j2 signoff`` at commit
 e6dd0df, with the same figures (``runs/slice_hd/signoff_b.txt``). Its
 release run, ``signoff run signoff/slice_hd.toml --release -j 8`` at commit
-e2242b1, ends ``SIGNOFF PASS slice_hd: 30 passed`` with ``frozen`` and
-``record`` passing (``runs/slice_hd/release_b.txt``).
+e2242b1, ended ``SIGNOFF PASS slice_hd: 30 passed`` with ``frozen`` and
+``record`` passing. The release run during the clean clone's make at commit
+7764dd7 (release 1.0, ``-j 3``) ends the same way
+(``runs/slice_hd/release_b.txt``).

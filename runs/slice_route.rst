@@ -435,6 +435,8 @@ its own, from run slice-hd a's final database (compared with ``diff``).
 The same clone's ``make -k -j2 signoff``, moved to commit e6dd0df (whose
 slice inputs are the same), signed run r3 off once more with the same
 figures (``runs/slice_route/signoff_r3.txt``). Its release run,
-``signoff run signoff/slice.toml --release -j 8`` at commit e2242b1, ends
+``signoff run signoff/slice.toml --release -j 8`` at commit e2242b1, ended
 ``SIGNOFF PASS slice: 29 passed``, the ``record`` check comparing its
-figures with ``runs/signoff.csv`` (``runs/slice_route/release_r3.txt``).
+figures with ``runs/signoff.csv``. The release run during the clean clone's
+make at commit 7764dd7 (release 1.0, ``-j 3``) ends the same way
+(``runs/slice_route/release_r3.txt``).

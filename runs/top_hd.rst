@@ -269,3 +269,71 @@ timing among them: functional setup +13.3 ps and hold +7.3 ps at SS, hold
 Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
 same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
 ``frozen`` and ``record`` included (``runs/top_hd/release_e.txt``).
+
+Run f: the revision on run r3u
+------------------------------
+
+Run f is the revision part of the clean clone's ``make -k -j2 signoff`` at
+commit 7764dd7, on run ``top-route`` r3u's database, whose ECO had put the
+slice-input buffers on free sites and repaired paths into slice inputs to
+10 ps more setup margin. The functional ECO made the same change as on runs
+r3p and r3s (27 cells added, 12 removed, 97 nets changed). The first
+timing-ECO pass found no slice input over 60 ps and no endpoint under
+either setup margin, and put in 31 delay cells for the 20 hold misses that it
+read at FF on the functional ECO's database; its route fell from 4,409
+violations to none in eight iterations (1,888 s on 7 threads). It left 5
+setup misses on its extraction, the worst -22.2 ps at
+``u_registers.write_value[19]``, which the second pass mended with 7 setup
+changes (Vt swaps, one hold buffer of the flow taken out) and no delay
+cell; its route ended clean in 1,655 s::
+
+   first pass:
+   [INFO FLW-0980] before, fast, ports as sign-off reads them: setup WNS 171.4 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS -62.9 ps, 20 failing; ...
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -22.2 ps, TNS -47.1 ps, 5 endpoints failing; hold WNS 8.5 ps, 0 failing; ...
+   second pass:
+   [INFO FLW-0957] ECO setup: 6 gates to super-low Vt on the path to u_registers.write_value[19]$_DFF_P_/D, -22.2 ps before and 9.0 ps after
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 8.2 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 8.5 ps, 0 failing; ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 171.4 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 4.7 ps, 0 failing; ...
+
+Sign-off, recorded (``runs/top_hd/signoff_f.txt``)::
+
+   SIGNOFF PASS top_hd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passes with no change to pins, pin order, outline or clock tree
+against run r3u's final database. Setup +7.4 ps at SS (``scan_in[40]`` to
+``u_slice4/scan_in[0]``), hold +4.7 ps at FF (+5.9 at TT, +8.5 at SS), port
+skew 37.4 ps, clock slew 51.6 ps, static drop 1.99% (VDD) and 1.96% (VSS),
+186.4 mW on the workload, 258,112 cells in all levels, DRC and LVS clean.
+The worst data slew is 315.1 ps at SS (limit 320), on
+``u_sample_path.u_gain_bus.g_stage[3].copy[24]/SE``.
+
+The revision's own checks all pass (``runs/top_hd/checks_f.txt``), flat
+timing among them: functional setup +9.4 ps and hold +8.5 ps at SS, hold
++4.2 ps at FF; scan paths +1.1 ps at SS, on the same path as sign-off's
+worst. Scan shift passes through all 72 chains and the revision slice's 8,
+and the latency check gives 16 cycles.
+
+The scan path into ``u_slice4/scan_in[0]`` stands at +7.4 ps in sign-off,
+under the 20 ps that the ECO's setup step asks of slice inputs, and the
+second pass did not change it. The
+second pass's selection, rerun on the first pass's database up to its
+timing before (4 threads, ``eco.tcl`` cut there), shows why. The path
+reads +8.5 ps as sign-off counts (+25.2 ps raw, the SDC's own reference
+register standing 16.6 ps earlier than sign-off's), but ``port_endpoints``
+asks the timer for at most 200 paths, 4 to an endpoint, under the margin
+plus that 16.6 ps (36.6 ps raw). The 200 paths end at 63 endpoints, the
+largest raw slack among them 22.5 ps, and 45 of those stand under 20 ps as
+sign-off counts; the slice-input path, at 25.2 ps raw, is not among them,
+so the step never saw it. With one path to an endpoint the same search
+returns 140 paths and 50 endpoints, that one included::
+
+   PORT_SPAN 16.632417731823026 ...
+   PATH raw 25.2 corrected 8.5
+   SEARCH limit 36.6 paths 200 endpoints 63 kept 45 largest_raw 22.5
+   WIDE paths 140 kept 50
+   WIDE_SLICEIN u_slice4/scan_in[0] 8.5
+
+The flat check still passes there (+1.1 ps), so the revision is closed,
+with the least margin of any of its paths. The search's four paths to an endpoint
+are a weakness of the ECO's setup step, listed in the README; one path to
+an endpoint would mend it, at the cost of a rerun of both revisions' ECOs.
