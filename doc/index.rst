@@ -10,3 +10,4 @@ CSYN channel synthesizer
    integration
    design_review
    tables
+   release_notes

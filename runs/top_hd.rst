@@ -337,3 +337,7 @@ The flat check still passes there (+1.1 ps), so the revision is closed,
 with the least margin of any of its paths. The search's four paths to an endpoint
 are a weakness of the ECO's setup step, listed in the README; one path to
 an endpoint would mend it, at the cost of a rerun of both revisions' ECOs.
+
+Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
+same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
+``frozen`` and ``record`` included (``runs/top_hd/release_f.txt``).

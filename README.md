@@ -17,26 +17,31 @@ it): the navigation store against the west edge, the two context-macro
 stacks facing each other across the carrier corridor, and the signal pins on
 the south edge.
 
-![Routed top, run top-route r3s](runs/top_route/top_routed_r3s.png)
+![Routed top, run top-route r3u](runs/top_route/top_routed_r3u.png)
 
-The routed top (run `top-route` r3s, 451.656 x 300.1 um): two rows of four
+The routed top (run `top-route` r3u, 451.656 x 300.1 um): two rows of four
 slices with 12 um channels, the sample path in the east band and the
 transport pins on the east edge.
 
+## Release 1.0
+
+Release 1.0 is commit 7764dd7's flow, with both revisions signed off at all
+four levels and every own check passing, from one `make -k -j2 signoff` in
+a clean clone at that commit (3 h 13 min). The commits after it change
+records and documents only. Release notes: `doc/release_notes.rst`.
+
 ## Targets and results
 
-The figures come from one clean clone (`build/` linked to an empty folder)
-and its `make -k -j2 signoff` at commit 9b44044, whose content stamps rerun
-a stage whenever its inputs change. The slice (run `slice-route` r3) was
-built at commit b6f37f6, the revision slice (run `slice-hd` b) at c21eb7e,
-the top's synthesis to tree at c21eb7e and its global and detailed route at
-4eaf7c4 (run `top-route` r3), with no input of those stages changed since;
-the top's ECO, hand-off views and sign-off (run `top-route` r3s) and the
-revision top (run `top-hd` e, functional and timing ECOs on run r3s's
-database) ran in that make. It signed off all four levels, ran the own
-checks of both revisions, and ends failing only on the base's flat timing.
-The flow at the head of the branch is 9b44044's (a trial ECO in between
-was taken out again), so a make there starts from the same stamps. The run
+The figures come from that clean clone (`build/` linked to an empty folder
+when it was made) and its `make -k -j2 signoff` at commit 7764dd7, whose
+content stamps rerun a stage whenever its inputs change. The slice (run
+`slice-route` r3) was built at commit b6f37f6, the revision slice (run
+`slice-hd` b) at c21eb7e, the top's synthesis to tree at c21eb7e and its
+global and detailed route at 4eaf7c4 (run `top-route` r3), with no input of
+those stages changed since; the top's ECO, hand-off views and sign-off (run
+`top-route` r3u) and the revision top (run `top-hd` f, functional and
+timing ECOs on run r3u's database) ran in that make, which signed off all
+four levels and ran the own checks of both revisions, all passing. The run
 table is in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`.
 The RTL is frozen at commit f644ea2; the revision's RTL is
 `eco/hd/rtl.patch`.
@@ -46,19 +51,19 @@ The RTL is frozen at commit f644ea2; the revision's RTL is
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | the same, every channel with non-zero r | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | +78.0 ps | `slice-route` r3, `slice-hd` b, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | +4.2 ps | `slice-route` r3, `slice-hd` b |
-| main clock, top | 1.0 GHz | +7.4 ps setup at SS, extracted | +10.8 ps | `top-route` r3s, `top-hd` e, sign-off `slack` |
-| hold, top | met at every corner | +5.2 ps at FF, +5.2 at TT, +7.4 at SS | +5.3, +5.2, +7.3 ps | `top-route` r3s, `top-hd` e |
-| flat timing, top with slices | met | functional paths met (setup +13.2 ps, hold +5.2 ps at FF); one scan-input path -2.0 ps at SS in func | met: functional +13.3 ps, hold +4.2 ps at FF; scan +1.3 ps | `top-route` r3s, `top-hd` e, `make flat-timing` |
+| main clock, top | 1.0 GHz | +10.0 ps setup at SS, extracted | +7.4 ps | `top-route` r3u, `top-hd` f, sign-off `slack` |
+| hold, top | met at every corner | +5.4 ps at FF, +5.9 at TT, +8.4 at SS | +4.7, +5.9, +8.5 ps | `top-route` r3u, `top-hd` f |
+| flat timing, top with slices | met | met: functional setup +10.0 ps, hold +5.4 ps at FF; scan +12.5 ps | met: functional +9.4 ps, hold +4.2 ps at FF; scan +1.1 ps | `top-route` r3u, `top-hd` f, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | 30,666 and 33,190 | sign-off `size`, `make check-targets-slice` |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um, 51.1% | the same outline, 55.3% | `slice-route` r3, `slice-hd` b |
 | top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels; 241,077 cells in all levels | the same outline, pins, pin order and clock tree (sign-off `frozen`); 258,112 cells | `flow/top/config.mk`, sign-off `levels` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | the same | bench, `make check-latency` |
-| SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3%, top 5.4% | `make check-targets-slice`, `check-targets-top` |
+| SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3%, top 5.3% | `make check-targets-slice`, `check-targets-top` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD; top 1.90% | slice 0.32%, top 1.99% | sign-off `ir` |
 | clock slew | 60 ps at TT | slice 40.9 ps, top 51.6 ps | slice 49.7 ps, top 51.6 ps | sign-off `clocks` |
-| port skew, top | 50 ps from the mean at SS | 32.7 ps | 34.8 ps | sign-off `clocks` |
-| power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.5 mW | sign-off `power` |
+| port skew, top | 50 ps from the mean at SS | 34.1 ps | 37.4 ps | sign-off `clocks` |
+| power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.4 mW | sign-off `power` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | the same | sign-off `coverage` |
 | scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains, 72 of 72 through the top | the same | `make scan-shift-slice`, `scan-shift-top` |
 
@@ -67,48 +72,46 @@ The RTL is frozen at commit f644ea2; the revision's RTL is
 Closed: the specification, the review table and the RTL of both levels,
 which is frozen; the bit-exact model; both benches with coverage and the
 mutant bars in CI, on both revisions; the four-state run. From the clean
-clone's make at 9b44044: the slice (`SIGNOFF PASS slice: 28 passed`, run
+clone's make at 7764dd7: the slice (`SIGNOFF PASS slice: 28 passed`, run
 `slice-route` r3), the revision slice on the frozen outline with its pins,
 pin order and outline held to the base slice by sign-off's `frozen` check
 (`SIGNOFF PASS slice_hd: 29 passed`, run `slice-hd` b), the top (`SIGNOFF
-PASS top: 29 passed`, run `top-route` r3s, `runs/top_route/signoff_r3s.txt`)
-and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` e,
-`runs/top_hd/signoff_e.txt`), its pins, pin order, outline and clock tree
-held to run r3s's by `frozen`; each recorded into `runs/signoff.csv`, with
-their hand-off views. The revision passes every own check, flat timing
-included (`runs/top_hd/checks_e.txt`). The base passes all but flat timing
-(`runs/top_route/checks_r3s.txt`). All four levels pass the release bars
-at 9b44044 (`signoff run --release`, each comparing its figures with
-`runs/signoff.csv`): `SIGNOFF PASS slice: 29 passed`, `slice_hd: 30
-passed`, `top: 30 passed` and `top_hd: 31 passed`
-(`runs/top_route/release_r3s.txt`, `runs/top_hd/release_e.txt`).
+PASS top: 29 passed`, run `top-route` r3u, `runs/top_route/signoff_r3u.txt`)
+and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` f,
+`runs/top_hd/signoff_f.txt`), its pins, pin order, outline and clock tree
+held to run r3u's by `frozen`; each recorded into `runs/signoff.csv`, with
+their hand-off views. Both revisions pass every own check, flat timing
+across the hierarchy included (`runs/top_route/checks_r3u.txt`,
+`runs/top_hd/checks_f.txt`), and `signoff/pending` is empty. The release
+bars (`signoff run --release`, each comparing its figures with
+`runs/signoff.csv`) pass at 7764dd7: `SIGNOFF PASS slice: 29 passed`,
+`slice_hd: 30 passed`, `top: 30 passed` and `top_hd: 31 passed`
+(`runs/slice_route/release_r3.txt`, `runs/slice_hd/release_b.txt`,
+`runs/top_route/release_r3u.txt`, `runs/top_hd/release_f.txt`).
 
-The top's ECO puts a buffer before each slice input over 60 ps of slew,
-since the slices' views are written for an input without slew; on run r3p
-the top drove `u_slice4/scan_in[2]` at 292 ps, and the slice's own path
-behind it took 73 ps longer than with no slew, which is what its view
-assumes. It also moves port
-registers that sit over 30 ps after their clock's mean on the extracted
-clock up their leaf.
+The slices' views hold their setup values for an input without slew and
+driven from an ideal source, so the top's ECO keeps every slice input under
+60 ps, with a buffer on the nearest free sites beside the pin (worst 42.1 ps
+at SS on run r3u), and repairs paths into slice inputs to 10 ps more setup
+margin than the rest (run r3s's flat miss of 2.0 ps was 9.4 ps under
+sign-off's figure). It also moves port registers that sit over 30 ps after
+their clock's mean on the extracted clock up their leaf.
 
-Open:
-- Flat timing of the base (`signoff/pending`). In func at SS, one path from
-  `scan_in[70]` through `u_slice7/scan_in[6]` misses setup by 2.0 ps in the
-  flat netlist, where sign-off reads +7.4 ps with the slices' views: the
-  view's setup value at the pin is 7.7 ps optimistic (the pin's 17.7 ps of
-  slew and the slice's input wire, which the view drives from an ideal
-  source). Run r3p's miss at `u_slice4/scan_in[2]` (-1.0 ps) is gone. So
-  the base is signed off by `signoff` at both levels, but not closed: one
-  own check fails, and `make signoff` ends on it. The ECO of run r3s put
-  the halfway buffers of long nets over slices, where legalization moved
-  them up to 50 um and lengthened those nets by up to 95 um. A trial of
-  commit 1d01b66 (run r3t), with the buffers clear of the slices and 10 ps
-  more setup margin into slice inputs, stopped in its first detailed route
-  on one M3 spacing violation to VSS that 43 iterations did not clear; its
-  timing was not read, and the flow is back at 9b44044's ECO.
-- No release 1.0: it waits for the base's flat timing, which `signoff`
-  does not judge (its release bars pass at all four levels).
-- Run r3's clock tree is later than run e's by 76 ps on the registers' mean
+Open, and weaknesses found:
+- The ECO's setup search asks the timer for at most 200 paths, 4 to an
+  endpoint, under the margin plus the port-reference shift (16.6 ps), so a
+  port path into a slice input can fall outside it (one path to an
+  endpoint would take it in, read on the same database): in run `top-hd` f's
+  second pass, `scan_in[40]` to `u_slice4/scan_in[0]` stood at +8.5 ps as
+  sign-off counts and was never selected. It signs off at +7.4 ps, and flat
+  timing passes there by 1.1 ps, the revision's least margin
+  (`runs/top_hd.rst`, "Run f").
+- The slice-input buffer step's warning for a pin with no free sites uses
+  message number FLW 974, which the port-skew step also uses (it did not
+  fire on either revision). Only that step looks for free sites; the setup
+  and hold cells after it are left to the legalization (one delay cell of
+  run r3u's first pass found no room).
+- Run r3's clock tree is later than run `top-route` e's by 76 ps on the registers' mean
   at the tree stage: run e's `clk_tap2` stood 55 um from where the tree
   script puts it, closer to the sample path's phase gates, and run r3's
   reaches them through two more wire buffers (`runs/top_route.rst`). What
@@ -116,15 +119,9 @@ Open:
 - A comment in `flow/top/legalize.tcl` says that a fourth attempt lifts the
   5 um bound; a fifth unbounded attempt follows it. The file is in the
   global-route stage's content stamp and was left as it is.
-- The comment on `slice_pin_buffers` in `flow/top/eco_procs.tcl` quotes
-  +88.6 ps for run r3p's path with the views, from a session whose port
-  reference was 25.4 ps earlier than sign-off's (about +63 ps as sign-off
-  counts), and does not say that halfway points over a slice are legalized
-  off it; the procedure also sets a variable that it never reads. The file
-  is in the ECO's content stamp, so a change would rerun the ECO of runs
-  r3s and `top-hd` e; it was left as it is.
-- CI passed on commit 92547d6; later commits change the top's ECO and
-  records, which CI does not run.
+- CI passed on commit 9bf33f2. It takes the slice only through placement;
+  the routes, the ECOs, the full sign-off runs and the own checks on the
+  final databases are `make signoff`'s, which ran at 7764dd7.
 
 ## Tools
 
@@ -139,7 +136,7 @@ Verilog, KLayout, Python 3 with NumPy and pytest, and patch.
 |---|---|
 | `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, the slice through placement with its floorplan check, and `signoff run --early` on every level |
 | `make -k -j2 signoff` | rebuilds both levels of both revisions from the checkout to GDS (the revision's slice on the base's floorplan, its top as functional and timing ECOs of the base top's database), runs `signoff run` on each, then the own checks on both revisions and their failing cases |
-| `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): port registers late on the extracted clock moved up their leaf, slew buffers, buffers before slice inputs over 60 ps, super-low-Vt swaps and buffers on paths that miss setup, delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
+| `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): port registers late on the extracted clock moved up their leaf, slew buffers, buffers on free sites before slice inputs over 60 ps, super-low-Vt swaps and buffers on paths that miss setup (slice inputs with 10 ps more margin), delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
 | `make handoff` | hand-off views of both levels of both revisions: GDS, LEF, Liberty, SPEF and stand-alone SDC per corner, netlist |
 | `make own-checks`, `make own-checks-bad`, `make hd-own-checks` | Vt mix, utilization, latency, flat timing and scan shift on the final databases, each check on its planted fault, and the same checks on the revision |
 | `make hd-tree`, `make slice-hd`, `make top-hd-functional`, `make top-hd` | the revision's patched copy in `build/hd/tree`, its slice flow in `build/slice_hd`, and its top from the base top's final database in `build/top_hd` |
