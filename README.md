@@ -108,7 +108,10 @@ Open, and weaknesses found:
   (`runs/top_hd.rst`, "Run f").
 - The slice-input buffer step's warning for a pin with no free sites uses
   message number FLW 974, which the port-skew step also uses (it did not
-  fire on either revision). Only that step looks for free sites; the setup
+  fire on either revision). The comment on `free_site` says that ties go
+  toward the driver, where the cost in fact adds half of any distance away
+  from it, and the comment on `slice_pin_buffers` breaks a line short; both
+  are in the ECO's content stamp and were left. Only that step looks for free sites; the setup
   and hold cells after it are left to the legalization (one delay cell of
   run r3u's first pass found no room).
 - Run r3's clock tree is later than run `top-route` e's by 76 ps on the registers' mean
