@@ -38,7 +38,7 @@ read_extracted $::env(RESULTS_DIR)/6_final.odb $::env(OBJECTS_DIR)/eco_before.sp
 step_done "extraction"
 set ::port_shift [port_shifts]
 set violations [report_figures before]
-set short [dict size [port_short_endpoints $margin 100000]]
+set short [dict size [port_short_endpoints $margin]]
 utl::info FLW 981 "ECO: $violations setup failures and slew, capacitance or fanout violations, $short endpoints under $margin ps of hold slack"
 step_done "timing before"
 
@@ -136,7 +136,7 @@ set ::hold_count 0
 for {set round 0} {$round < 4} {incr round} {
   if {[hold_cells $margin $delay_cell $small_cell] == 0} break
 }
-set short [dict size [port_short_endpoints $margin 100000]]
+set short [dict size [port_short_endpoints $margin]]
 utl::info FLW 986 "ECO: $::hold_count delay cells, $short endpoints still under $margin ps of hold slack"
 step_done "delay cells"
 

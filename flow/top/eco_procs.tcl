@@ -36,7 +36,7 @@ proc report_figures {stage} {
   foreach corner [sta::scenes] {
     set worst {}
     foreach kind {max min} {
-      set ends [port_endpoints $kind $corner $span 100000]
+      set ends [port_endpoints $kind $corner $span]
       set failing [lmap slack [dict values $ends] {expr {$slack < 0 ? $slack : [continue]}}]
       # the worst path as a report gives it: after an undone change,
       # worst_slack_scene read -744 ps at FF where no path was under 132
@@ -147,11 +147,15 @@ proc port_span {} {
 
 # Endpoints under limit ps at one corner as sign-off reads them, each with
 # its worst slack, the worst first. Four paths an endpoint, so that a port
-# path behind a worse internal one is still read.
-proc port_endpoints {kind corner limit path_count} {
+# path behind a worse internal one is still read, and no bound on the paths
+# in a group: on run top-hd f a bound of 200 ended at 63 endpoints, the
+# largest raw slack 22.5 ps, and the setup step never read
+# u_slice4/scan_in[0] (raw 25.2 ps, +8.5 ps as sign-off counts, under its
+# 20 ps limit), which flat timing then met by 1.1 ps.
+proc port_endpoints {kind corner limit} {
   set ends {}
   foreach path [find_timing_paths -path_delay $kind -scenes $corner -slack_max [expr {$limit + [port_span]}] \
-                  -group_path_count $path_count -endpoint_path_count 4] {
+                  -group_path_count 100000 -endpoint_path_count 4] {
     set slack [port_slack $path $kind $corner]
     if {$slack >= $limit} continue
     set pin [get_full_name [get_property $path endpoint]]
@@ -171,7 +175,7 @@ proc port_endpoints {kind corner limit path_count} {
 # buffer drives in the flat netlist and an ideal source in the view.
 proc setup_endpoints {corner margin pin_margin} {
   set ends {}
-  dict for {pin slack} [port_endpoints max $corner [expr {$margin + $pin_margin}] 200] {
+  dict for {pin slack} [port_endpoints max $corner [expr {$margin + $pin_margin}]] {
     if {$slack < $margin || [slice_input $pin]} {
       dict set ends $pin $slack
     }
@@ -190,10 +194,10 @@ proc slice_input {name} {
 }
 
 # Endpoints under the hold margin at any corner, each with its worst slack
-proc port_short_endpoints {margin path_count} {
+proc port_short_endpoints {margin} {
   set ends {}
   foreach corner [sta::scenes] {
-    dict for {pin slack} [port_endpoints min $corner $margin $path_count] {
+    dict for {pin slack} [port_endpoints min $corner $margin] {
       if {![dict exists $ends $pin] || $slack < [dict get $ends $pin]} {
         dict set ends $pin $slack
       }
@@ -313,12 +317,12 @@ proc slew_buffers {factor cell} {
 # through a BUFx2 hold buffer 131 um away, at 292 ps, and flat timing missed
 # there by 1.0 ps where sign-off read about +63. Each slice input over limit
 # ps at any corner gets a buffer on the nearest free sites outside the
-# slices' halos, within 20 um or else 60 um, toward its driver where two are
-# as near; with none, halfway from the driver as before. On run r3's route
-# the channel between u_slice1 and u_slice5 is 96% full from x 140 to 180
-# um (port registers and hold buffers), and four of 37 pins there have no
-# free sites within 20 um. Run top-route r3s
-# put the buffer halfway from the driver: those points over a slice were
+# slices' halos, within 20 um or else 60 um (free_site gives the cost);
+# with none, halfway from the driver as before. On run r3's route the
+# channel between u_slice1 and u_slice5 is 96% full from x 140 to 180 um
+# (port registers and hold buffers), and four of 37 pins there have no
+# free sites within 20 um. Run top-route r3s put the buffer halfway from
+# the driver: those points over a slice were
 # legalized up to 50 um off and their nets ran up to 95 um longer, and the
 # pin's slew stayed up to 58 ps. Trial r3t put it at the first point clear
 # of the slices, where six before u_slice5's scan inputs found no room and
@@ -350,7 +354,7 @@ proc slice_pin_buffers {limit cell} {
         set site [free_site $x $y {*}$driver $width 60.0]
       }
       if {$site eq ""} {
-        utl::warn FLW 974 "ECO: no free sites within 60 um of [get_full_name $pin]; its buffer goes halfway from the driver"
+        utl::warn FLW 976 "ECO: no free sites within 60 um of [get_full_name $pin]; its buffer goes halfway from the driver"
         set site [toward_driver $net $x $y 40]
       }
       insert_buffer -buffer_cell $cell -load_pins $pin -location $site \
@@ -406,9 +410,10 @@ proc row_occupancy {} {
   return [list $rows $occupied $height]
 }
 
-# Lower-left corner, in um, of the free span of width DBU nearest to (x, y)
-# within reach um, ties going to the one nearer the driver (dx, dy); a site
-# is left free on each side. The span is taken in ::free_rows. Empty if
+# Lower-left corner, in um, of the free span of width DBU within reach um
+# of (x, y) at least cost: its distance from (x, y) plus half of any
+# distance that it adds away from the driver (dx, dy); a site is left free
+# on each side. The span is taken in ::free_rows. Empty if
 # there is none.
 proc free_site {x y dx dy width reach} {
   set block [ord::get_db_block]
@@ -647,7 +652,7 @@ proc setup_try {endpoint cell} {
       $iterm connect $net
     }
   }
-  utl::info FLW 960 [format "ECO setup: %s undone, %.1f ps before and %.1f ps after" $::setup_last $before $after]
+  utl::info FLW 987 [format "ECO setup: %s undone, %.1f ps before and %.1f ps after" $::setup_last $before $after]
   return 0
 }
 
@@ -804,7 +809,7 @@ proc setup_fix {endpoint cell} {
 # and the smaller (about 18 ps at SS, 10 at FF) where setup keeps 40.
 proc hold_cells {margin delay_cell small_cell} {
   set inserted 0
-  dict for {pin slack} [port_short_endpoints $margin 100000] {
+  dict for {pin slack} [port_short_endpoints $margin] {
     set load [get_pins $pin]
     set setup [get_property $load slack_max]
     if {$setup >= 100 && $slack < $margin - 8} {
