@@ -563,6 +563,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +5.4 (FF)
      - 0
      - 0
+   * - :doc:`top-route <top_route>` r3v
+     - run r3's route with the ECO of 7649e3b (the setup search takes every endpoint under its limit), clean clone
+     - sign-off PASS, recorded; flat timing passes (scan +22.0 ps, functional +8.5 ps at SS)
+     - 451.656 x 300.1
+     - 
+     - 5,923
+     - +8.5 (sign-off, SS)
+     - 0
+     - +4.9 (FF)
+     - 0
+     - 0
    * - :doc:`top-hd <top_hd>` e
      - functional ECO and two timing-ECO passes on run r3s (commit 9b44044), clean clone
      - sign-off PASS, ``frozen`` passing, recorded; flat timing passes
@@ -583,6 +594,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +7.4 (sign-off, SS)
      - 0
      - +4.7 (FF)
+     - 0
+     - 0 (router)
+   * - :doc:`top-hd <top_hd>` g
+     - functional ECO and two timing-ECO passes on run r3v (commit 7649e3b), clean clone
+     - sign-off PASS, ``frozen`` passing, recorded; flat timing passes (scan +19.6 ps at SS)
+     - 451.656 x 300.1
+     - 
+     - 5,928
+     - +10.8 (sign-off, SS)
+     - 0
+     - +4.9 (FF)
      - 0
      - 0 (router)
 

@@ -10,13 +10,13 @@ seen to fail on a bad input that the project keeps in ``tests/cases/``. The
 make targets are in ``scripts/checks.mk``, with the databases as variables.
 
 The figures below are from the clean clone's ``make -k -j2 signoff`` at
-commit 7764dd7: the slice of run ``slice-route`` r3, the top of run
-``top-route`` r3u, the revision slice of run ``slice-hd`` b and the
-revision top of run ``top-hd`` f, on sign-off's netlists and extraction of
+commit 7649e3b: the slice of run ``slice-route`` r3, the top of run
+``top-route`` r3v, the revision slice of run ``slice-hd`` b and the
+revision top of run ``top-hd`` g, on sign-off's netlists and extraction of
 each (``build/signoff_*``). The make ran ``own-checks`` and
 ``own-checks-bad`` after the top's sign-off and ``hd-own-checks`` after the
-revision top's (``runs/top_route/checks_r3u.txt``,
-``runs/top_hd/checks_f.txt``). The sections after the table keep the
+revision top's (``runs/top_route/checks_r3v.txt``,
+``runs/top_hd/checks_g.txt``). The sections after the table keep the
 earlier runs on which each check was written, each under the run that it
 read.
 
@@ -26,13 +26,13 @@ read.
    * - check
      - make target
      - target
-     - base (runs slice-route r3, top-route r3u)
-     - revision (runs slice-hd b, top-hd f)
+     - base (runs slice-route r3, top-route r3v)
+     - revision (runs slice-hd b, top-hd g)
      - result
    * - SLVT share of cells
      - ``check-targets-slice``, ``check-targets-top``
      - at most 25% at each level
-     - slice 8.9% of 30,754 cells, top 5.3% of 53,586
+     - slice 8.9% of 30,754 cells, top 5.3% of 53,582
      - slice 10.3% of 33,190, top 5.3% of 53,631
      - pass
    * - utilization
@@ -50,8 +50,8 @@ read.
    * - flat timing, both modes, three corners
      - ``flat-timing``
      - no negative setup or hold slack, functional and scan paths apart
-     - functional: setup +10.0 ps at SS, hold +8.4 ps at SS and +5.4 ps at FF; scan paths +12.5 ps at SS
-     - functional: setup +9.4 ps, hold +8.5 ps at SS and +4.2 ps at FF; scan paths +1.1 ps at SS
+     - functional: setup +8.5 ps at SS, hold +8.3 ps at SS and +4.9 ps at FF; scan paths +22.0 ps at SS
+     - functional: setup +10.8 ps, hold +8.8 ps at SS and +4.2 ps at FF; scan paths +19.6 ps at SS
      - pass, 6 of 6 sessions clean in each
    * - scan shift, slice
      - ``scan-shift-slice``

@@ -83,5 +83,6 @@ e6dd0df, with the same figures (``runs/slice_hd/signoff_b.txt``). Its
 release run, ``signoff run signoff/slice_hd.toml --release -j 8`` at commit
 e2242b1, ended ``SIGNOFF PASS slice_hd: 30 passed`` with ``frozen`` and
 ``record`` passing. The release run during the clean clone's make at commit
-7764dd7 (release 1.0, ``-j 3``) ends the same way
-(``runs/slice_hd/release_b.txt``).
+7764dd7 (release 1.0, ``-j 3``) ended the same way, and so does the one
+after its make at commit 7649e3b (release 1.1, ``-j 4``,
+``runs/slice_hd/release_b.txt``).

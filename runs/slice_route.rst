@@ -438,5 +438,6 @@ figures (``runs/slice_route/signoff_r3.txt``). Its release run,
 ``signoff run signoff/slice.toml --release -j 8`` at commit e2242b1, ended
 ``SIGNOFF PASS slice: 29 passed``, the ``record`` check comparing its
 figures with ``runs/signoff.csv``. The release run during the clean clone's
-make at commit 7764dd7 (release 1.0, ``-j 3``) ends the same way
-(``runs/slice_route/release_r3.txt``).
+make at commit 7764dd7 (release 1.0, ``-j 3``) ended the same way, and so
+does the one after its make at commit 7649e3b (release 1.1, ``-j 4``,
+``runs/slice_route/release_r3.txt``).

@@ -335,9 +335,92 @@ returns 140 paths and 50 endpoints, that one included::
 
 The flat check still passes there (+1.1 ps), so the revision is closed,
 with the least margin of any of its paths. The search's four paths to an endpoint
-are a weakness of the ECO's setup step, listed in the README; one path to
-an endpoint would mend it, at the cost of a rerun of both revisions' ECOs.
+are a weakness of the ECO's setup step; one path to an endpoint would mend
+it, at the cost of a rerun of both revisions' ECOs. Commit 7649e3b mends it
+by lifting the bound on the paths instead (run g).
 
 Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
 same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
 ``frozen`` and ``record`` included (``runs/top_hd/release_f.txt``).
+
+Run g: the revision on run r3v
+------------------------------
+
+Run g is the revision part of the clean clone's ``make -k -j2 signoff`` at
+commit 7649e3b, on run ``top-route`` r3v's database; that commit's ECO
+takes every endpoint under the setup search's limit (``runs/top_route.rst``,
+"Run r3v"). Rerun on run f's first-pass database, the second pass's step
+now selects ``u_slice4/scan_in[0]`` (+8.5 ps as sign-off counts) among 9
+endpoints, where the bounded search had left it out.
+
+The functional ECO made the same change as on runs e and f (27 cells added,
+12 removed, 97 nets changed). The first timing-ECO pass read 20 hold misses
+at FF (-63.5 ps) on the functional ECO's database and put in 35 delay
+cells; its setup step took one of the flow's hold buffers off the path to
+``u_ingress.head[133]`` (+9.9 ps before). Its route fell from 4,775
+violations to none in nine iterations (2,229 s on 7 threads). The second
+pass swapped 6 gates to super-low Vt on the path to
+``u_registers.write_value[19]`` (+5.5 ps on the first pass's extraction),
+put in no delay cell, and routed clean in 1,545 s::
+
+   first pass:
+   [INFO FLW-0980] before, fast, ports as sign-off reads them: setup WNS 171.4 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS -63.5 ps, 20 failing; ...
+   [INFO FLW-0986] ECO: 35 delay cells, 0 endpoints still under 5 ps of hold slack
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 5.5 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 8.8 ps, 0 failing; ...
+   second pass:
+   [INFO FLW-0965] ECO setup: round 0, 1 endpoints under the margin, 1 of 1 changed
+   [INFO FLW-0988] ECO: 6 cells new or moved, 6 legalized, 16 nets changed
+
+Sign-off, recorded (``runs/top_hd/signoff_g.txt``)::
+
+   SIGNOFF PASS top_hd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passes with no change to pins, pin order, outline or clock tree
+against run r3v's final database. Against run f:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run f (ECO of 7764dd7)
+     - run g (ECO of 7649e3b)
+   * - setup, SS
+     - +7.4 ps (``scan_in[40]`` to ``u_slice4/scan_in[0]``)
+     - +10.8 ps (``u_reset.drain_reset_n`` to ``u_halfband2.c_i[3]``)
+   * - hold, FF / TT / SS
+     - +4.7 / +5.9 / +8.5 ps
+     - +4.9 / +6.0 / +8.8 ps (FF: ``g_stage[1].copy[107]`` to ``g_slice[3].gain_register[1]/SI``)
+   * - port skew of ``clk``, SS
+     - 37.4 ps
+     - 37.0 ps (``u_timebase.epoch_tow[58]``)
+   * - clock slew, TT
+     - 51.6 ps
+     - 51.6 ps
+   * - worst data slew, SS
+     - 315.1 ps (limit 320)
+     - 313.9 ps, ``eco_hd_25/B`` (a functional-ECO cell)
+   * - static drop, VDD / VSS
+     - 1.99% / 1.96%
+     - 1.99% / 1.96%
+   * - power, sustained workload at TT
+     - 186.4 mW
+     - 186.4 mW
+   * - cell area, wire
+     - 5,928 um2, 349.1 mm
+     - 5,928 um2, 349.1 mm
+   * - cells in all levels
+     - 258,112
+     - 258,112
+   * - flat timing, func at SS
+     - functional +9.4 ps; scan +1.1 ps
+     - functional +10.8 ps; scan +19.6 ps; all six sessions clean
+
+The revision's own checks all pass (``runs/top_hd/checks_g.txt``): flat
+timing with functional setup +10.8 ps and hold +8.8 ps at SS, hold +4.2 ps
+at FF, scan paths +19.6 ps at SS; scan shift through all 72 chains and the
+revision slice's 8; latency 16 cycles. The least flat margin, +1.1 ps on
+run f, is now +4.2 ps (hold at FF).
+
+Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
+same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
+``frozen`` and ``record`` included (``runs/top_hd/release_g.txt``).

@@ -17,30 +17,32 @@ it): the navigation store against the west edge, the two context-macro
 stacks facing each other across the carrier corridor, and the signal pins on
 the south edge.
 
-![Routed top, run top-route r3u](runs/top_route/top_routed_r3u.png)
+![Routed top, run top-route r3v](runs/top_route/top_routed_r3v.png)
 
-The routed top (run `top-route` r3u, 451.656 x 300.1 um): two rows of four
+The routed top (run `top-route` r3v, 451.656 x 300.1 um): two rows of four
 slices with 12 um channels, the sample path in the east band and the
 transport pins on the east edge.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 7764dd7's flow, with both revisions signed off at all
+Release 1.1 is commit 7649e3b's flow, with both revisions signed off at all
 four levels and every own check passing, from one `make -k -j2 signoff` in
-a clean clone at that commit (3 h 13 min). The commits after it change
+a clean clone at that commit (3 h 15 min). It differs from release 1.0
+(commit 7764dd7, tag v1.0) only in the top's timing ECO, whose setup step
+now reads every endpoint under its limit; the commits after it change
 records and documents only. Release notes: `doc/release_notes.rst`.
 
 ## Targets and results
 
 The figures come from that clean clone (`build/` linked to an empty folder
-when it was made) and its `make -k -j2 signoff` at commit 7764dd7, whose
+when it was made) and its `make -k -j2 signoff` at commit 7649e3b, whose
 content stamps rerun a stage whenever its inputs change. The slice (run
 `slice-route` r3) was built at commit b6f37f6, the revision slice (run
 `slice-hd` b) at c21eb7e, the top's synthesis to tree at c21eb7e and its
 global and detailed route at 4eaf7c4 (run `top-route` r3), with no input of
 those stages changed since; the top's ECO, hand-off views and sign-off (run
-`top-route` r3u) and the revision top (run `top-hd` f, functional and
-timing ECOs on run r3u's database) ran in that make, which signed off all
+`top-route` r3v) and the revision top (run `top-hd` g, functional and
+timing ECOs on run r3v's database) ran in that make, which signed off all
 four levels and ran the own checks of both revisions, all passing. The run
 table is in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`.
 The RTL is frozen at commit f644ea2; the revision's RTL is
@@ -51,9 +53,9 @@ The RTL is frozen at commit f644ea2; the revision's RTL is
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | the same, every channel with non-zero r | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | +78.0 ps | `slice-route` r3, `slice-hd` b, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | +4.2 ps | `slice-route` r3, `slice-hd` b |
-| main clock, top | 1.0 GHz | +10.0 ps setup at SS, extracted | +7.4 ps | `top-route` r3u, `top-hd` f, sign-off `slack` |
-| hold, top | met at every corner | +5.4 ps at FF, +5.9 at TT, +8.4 at SS | +4.7, +5.9, +8.5 ps | `top-route` r3u, `top-hd` f |
-| flat timing, top with slices | met | met: functional setup +10.0 ps, hold +5.4 ps at FF; scan +12.5 ps | met: functional +9.4 ps, hold +4.2 ps at FF; scan +1.1 ps | `top-route` r3u, `top-hd` f, `make flat-timing` |
+| main clock, top | 1.0 GHz | +8.5 ps setup at SS, extracted | +10.8 ps | `top-route` r3v, `top-hd` g, sign-off `slack` |
+| hold, top | met at every corner | +4.9 ps at FF, +6.2 at TT, +8.3 at SS | +4.9, +6.0, +8.8 ps | `top-route` r3v, `top-hd` g |
+| flat timing, top with slices | met | met: functional setup +8.5 ps, hold +4.9 ps at FF; scan +22.0 ps | met: functional +10.8 ps, hold +4.2 ps at FF; scan +19.6 ps | `top-route` r3v, `top-hd` g, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | 30,666 and 33,190 | sign-off `size`, `make check-targets-slice` |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um, 51.1% | the same outline, 55.3% | `slice-route` r3, `slice-hd` b |
@@ -62,7 +64,7 @@ The RTL is frozen at commit f644ea2; the revision's RTL is
 | SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3%, top 5.3% | `make check-targets-slice`, `check-targets-top` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD; top 1.90% | slice 0.32%, top 1.99% | sign-off `ir` |
 | clock slew | 60 ps at TT | slice 40.9 ps, top 51.6 ps | slice 49.7 ps, top 51.6 ps | sign-off `clocks` |
-| port skew, top | 50 ps from the mean at SS | 34.1 ps | 37.4 ps | sign-off `clocks` |
+| port skew, top | 50 ps from the mean at SS | 33.9 ps | 37.0 ps | sign-off `clocks` |
 | power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.4 mW | sign-off `power` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | the same | sign-off `coverage` |
 | scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains, 72 of 72 through the top | the same | `make scan-shift-slice`, `scan-shift-top` |
@@ -72,48 +74,51 @@ The RTL is frozen at commit f644ea2; the revision's RTL is
 Closed: the specification, the review table and the RTL of both levels,
 which is frozen; the bit-exact model; both benches with coverage and the
 mutant bars in CI, on both revisions; the four-state run. From the clean
-clone's make at 7764dd7: the slice (`SIGNOFF PASS slice: 28 passed`, run
+clone's make at 7649e3b: the slice (`SIGNOFF PASS slice: 28 passed`, run
 `slice-route` r3), the revision slice on the frozen outline with its pins,
 pin order and outline held to the base slice by sign-off's `frozen` check
 (`SIGNOFF PASS slice_hd: 29 passed`, run `slice-hd` b), the top (`SIGNOFF
-PASS top: 29 passed`, run `top-route` r3u, `runs/top_route/signoff_r3u.txt`)
-and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` f,
-`runs/top_hd/signoff_f.txt`), its pins, pin order, outline and clock tree
-held to run r3u's by `frozen`; each recorded into `runs/signoff.csv`, with
+PASS top: 29 passed`, run `top-route` r3v, `runs/top_route/signoff_r3v.txt`)
+and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` g,
+`runs/top_hd/signoff_g.txt`), its pins, pin order, outline and clock tree
+held to run r3v's by `frozen`; each recorded into `runs/signoff.csv`, with
 their hand-off views. Both revisions pass every own check, flat timing
-across the hierarchy included (`runs/top_route/checks_r3u.txt`,
-`runs/top_hd/checks_f.txt`), and `signoff/pending` is empty. The release
+across the hierarchy included (`runs/top_route/checks_r3v.txt`,
+`runs/top_hd/checks_g.txt`), and `signoff/pending` is empty. The release
 bars (`signoff run --release`, each comparing its figures with
-`runs/signoff.csv`) pass at 7764dd7: `SIGNOFF PASS slice: 29 passed`,
+`runs/signoff.csv`) pass at 7649e3b: `SIGNOFF PASS slice: 29 passed`,
 `slice_hd: 30 passed`, `top: 30 passed` and `top_hd: 31 passed`
 (`runs/slice_route/release_r3.txt`, `runs/slice_hd/release_b.txt`,
-`runs/top_route/release_r3u.txt`, `runs/top_hd/release_f.txt`).
+`runs/top_route/release_r3v.txt`, `runs/top_hd/release_g.txt`).
 
 The slices' views hold their setup values for an input without slew and
 driven from an ideal source, so the top's ECO keeps every slice input under
 60 ps, with a buffer on the nearest free sites beside the pin (worst 42.1 ps
-at SS on run r3u), and repairs paths into slice inputs to 10 ps more setup
+at SS on run r3v), and repairs paths into slice inputs to 10 ps more setup
 margin than the rest (run r3s's flat miss of 2.0 ps was 9.4 ps under
 sign-off's figure). It also moves port registers that sit over 30 ps after
-their clock's mean on the extracted clock up their leaf.
+their clock's mean on the extracted clock up their leaf. Its setup step
+reads every endpoint under its limit: in release 1.0 it asked for at most
+200 paths and left out the revision's path into `u_slice4/scan_in[0]`,
+whose flat margin was 1.1 ps on run `top-hd` f and is 19.6 ps on run g
+(`runs/top_route.rst`, "Run r3v").
 
 Open, and weaknesses found:
-- The ECO's setup search asks the timer for at most 200 paths, 4 to an
-  endpoint, under the margin plus the port-reference shift (16.6 ps), so a
-  port path into a slice input can fall outside it (one path to an
-  endpoint would take it in, read on the same database): in run `top-hd` f's
-  second pass, `scan_in[40]` to `u_slice4/scan_in[0]` stood at +8.5 ps as
-  sign-off counts and was never selected. It signs off at +7.4 ps, and flat
-  timing passes there by 1.1 ps, the revision's least margin
-  (`runs/top_hd.rst`, "Run f").
-- The slice-input buffer step's warning for a pin with no free sites uses
-  message number FLW 974, which the port-skew step also uses (it did not
-  fire on either revision). The comment on `free_site` says that ties go
-  toward the driver, where the cost in fact adds half of any distance away
-  from it, and the comment on `slice_pin_buffers` breaks a line short; both
-  are in the ECO's content stamp and were left. Only that step looks for free sites; the setup
-  and hold cells after it are left to the legalization (one delay cell of
-  run r3u's first pass found no room).
+- The ECO's slew step is meant to buffer every pin over 90% of the slew
+  limit (288 ps), but it takes its pins from the timer's list of pins over
+  the limit itself, so the 90% never applies. Run r3v signs off with four
+  pins between 288 and 320 ps at SS, the worst 317.8 ps on
+  `u_registers.g_slice[1].u_offset_gate.u_icg/ENA`, 2.2 ps under the limit
+  (`runs/top_route.rst`, "Run r3v"). The fix reruns both revisions' ECOs.
+- Only the slice-input buffer step looks for free sites; the setup and hold
+  cells after it are left to the legalization (one delay cell of run r3v's
+  first pass found no room).
+- Message numbers FLW 920, 930, 931, 940, 950 to 955 and 961 are each used
+  in two files (tap cells and anchors; the slice's macro placement and the
+  top's tree; the slice's timing script and the clock branches; scan
+  stitching and the clock-slew steps; the tree hook and the ECO's open-net
+  count). Each file is in a stage's content stamp, so they were left;
+  release 1.1 gave the ECO's FLW 974 and 960 numbers of their own.
 - Run r3's clock tree is later than run `top-route` e's by 76 ps on the registers' mean
   at the tree stage: run e's `clk_tap2` stood 55 um from where the tree
   script puts it, closer to the sample path's phase gates, and run r3's
@@ -122,9 +127,10 @@ Open, and weaknesses found:
 - A comment in `flow/top/legalize.tcl` says that a fourth attempt lifts the
   5 um bound; a fifth unbounded attempt follows it. The file is in the
   global-route stage's content stamp and was left as it is.
-- CI passed on commit 9bf33f2. It takes the slice only through placement;
-  the routes, the ECOs, the full sign-off runs and the own checks on the
-  final databases are `make signoff`'s, which ran at 7764dd7.
+- CI takes the slice only through placement; the routes, the ECOs, the full
+  sign-off runs and the own checks on the final databases are `make
+  signoff`'s, which ran at 7649e3b. `.ci/run` passed at 7649e3b in a fresh
+  clone with an empty HOME (13.5 min).
 
 ## Tools
 
