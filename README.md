@@ -126,7 +126,9 @@ Open, and weaknesses found:
   moved run e's tap buffers was not traced.
 - A comment in `flow/top/legalize.tcl` says that a fourth attempt lifts the
   5 um bound; a fifth unbounded attempt follows it. The file is in the
-  global-route stage's content stamp and was left as it is.
+  global-route stage's content stamp and was left as it is. The comment on
+  `slice_pin_buffers` in `flow/top/eco_procs.tcl` still breaks one line
+  short (ECO stamp).
 - CI takes the slice only through placement; the routes, the ECOs, the full
   sign-off runs and the own checks on the final databases are `make
   signoff`'s, which ran at 7649e3b. `.ci/run` passed at 7649e3b in a fresh
