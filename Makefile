@@ -7,7 +7,7 @@ include flow/top.mk
 include tests/verify.mk
 include scripts/checks.mk
 
-.PHONY: views tables cases model-test bench early check-floorplan check-floorplan-slice check-floorplan-top \
+.PHONY: views tables cases model-test bench early check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-bad \
 	mutants ci signoff signoff-slice signoff-top signoff-slice-hd signoff-top-hd handoff
 
 # SRAM Liberty copies without internal power, for the flows and sign-off
@@ -39,17 +39,23 @@ bench: views
 early: slice-early
 	$(MAKE) top-early-synth TOP_BUILD=$(CURDIR)/build/top_early TOP_SLICE_VIEWS=$(CURDIR)/build/top_early/slice_views
 
-# floorplan and scan targets on the placed levels; CHAINS=1 once the chains are stitched
-CHAINS ?= 0
+# floorplan and scan targets on the placed levels; the flows stitch the chains at placement
 check-floorplan-slice: $(SLICE_RESULTS)/3_place.odb
-	openroad -python -exit scripts/check_floorplan.py --level slice --odb $< \
-		--settings flow/slice/config.mk $(if $(filter 1,$(CHAINS)),--chains 8)
+	openroad -python -exit scripts/check_floorplan.py --level slice --odb $< --settings flow/slice/config.mk --chains 8
 
 check-floorplan-top: $(TOP_RESULTS)/3_place.odb
-	openroad -python -exit scripts/check_floorplan.py --level top --odb $< \
-		--settings flow/top/config.mk $(if $(filter 1,$(CHAINS)),--chains 72)
+	openroad -python -exit scripts/check_floorplan.py --level top --odb $< --settings flow/top/config.mk --chains 72
 
-check-floorplan: check-floorplan-slice
+# bad case: the placed slice with scan_in[3] cut from its chain
+check-floorplan-bad: $(SLICE_RESULTS)/3_place.odb
+	mkdir -p $(CHECK_BAD)
+	CASE_ODB=$< CASE_OUT=$(CHECK_BAD)/slice_chain_cut.odb CASE_PORT='scan_in[3]' \
+		openroad -no_init -exit tests/cases/own_chain_cut.tcl > $(CHECK_BAD)/slice_chain_cut.log 2>&1
+	! openroad -python -exit scripts/check_floorplan.py --level slice --odb $(CHECK_BAD)/slice_chain_cut.odb \
+		--settings flow/slice/config.mk --chains 8 > $(CHECK_BAD)/slice_chain_cut.out 2>&1
+	grep "FAIL scan/chains: 7 of 8" $(CHECK_BAD)/slice_chain_cut.out
+
+check-floorplan: check-floorplan-slice check-floorplan-bad
 
 # mutants at both levels; MUTANTS=0 leaves them out of a quick local run
 MUTANTS ?= 1
@@ -57,9 +63,9 @@ mutants:
 	signoff run signoff/slice.toml --only mutants --out build/signoff_mutants_slice
 	signoff run signoff/top.toml --only mutants --out build/signoff_mutants_top
 
-# what .ci/run calls: the benches, the slice placed and held to its checks, early sign-off
+# what .ci/run calls: the benches, the slices placed and held to their checks, early sign-off at every level
 ci: model-test bench coverage four-state slice-place check-floorplan early $(if $(filter 1,$(MUTANTS)),mutants) \
-	hd-model-test hd-bench hd-coverage $(if $(filter 1,$(MUTANTS)),hd-mutants)
+	hd-model-test hd-bench hd-coverage hd-early $(if $(filter 1,$(MUTANTS)),hd-mutants)
 ci: HD_SIGNOFF_JOBS = $(shell nproc)
 
 # Full rebuild and sign-off of every level from a clean checkout, then the

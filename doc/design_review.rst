@@ -156,8 +156,9 @@ bench runs as in ``designs/slice.json``, and sign-off checks by their names in
      - minor
      - ``clk`` and ``rst_n`` sit in the middle vertical channel of the slice
        array.
-     - ``make check-floorplan-top`` (pin sides, ``clk`` and ``rst_n`` in the
-       middle channel)
+     - ``make check-floorplan-final`` on the final top of both revisions in
+       ``make signoff`` (pin sides, ``clk`` and ``rst_n`` in the middle
+       channel)
    * - DR-18
      - S was to be chosen on a synthesis count against a placed target.
      - minor

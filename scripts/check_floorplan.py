@@ -334,11 +334,13 @@ def check_scan(block, chains, report):
                 master = iterm.getInst().getMaster().getName()
                 if SCAN_FLOP.match(master) and iterm.getMTerm().getName() == "SI":
                     found = True
+                elif iterm.getInst().getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in"):
+                    found = True
                 elif PASS_THROUGH.match(master) and iterm.isInputSignal():
                     nets += [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal() and other.getNet()]
         stitched += found
     if chains:
-        report.item("scan/chains", stitched == chains, f"{stitched} of {chains} chains stitched" + ("" if stitched == chains else ": not stitched"))
+        report.item("scan/chains", stitched == chains, f"{stitched} of {chains} scan inputs reach a scan flop or a slice's scan input")
     else:
         print(f"INFO scan/chains: {stitched} chains stitched; chains are not expected yet (--chains N holds them)")
 

@@ -24,10 +24,10 @@ CHECK_FLAT_TOP_SPEF ?= $(CHECK_SIGNOFF_TOP)/parasitics/{kit_corner}.spef
 CHECK_FLAT_OPTIONS ?=
 
 .PHONY: own-checks check-targets-slice check-targets-top check-latency flat-timing scan-shift-slice scan-shift-top \
-	own-checks-bad own-bad-slvt own-bad-latency own-bad-flat own-bad-flat-reference own-bad-slice-netlist \
+	check-floorplan-final own-checks-bad own-bad-pins own-bad-slvt own-bad-latency own-bad-flat own-bad-flat-reference own-bad-slice-netlist \
 	own-bad-scan-order own-bad-scan-cut
 
-OWN_CHECKS = check-targets-slice check-targets-top check-latency flat-timing scan-shift-slice scan-shift-top
+OWN_CHECKS = check-targets-slice check-targets-top check-floorplan-final check-latency flat-timing scan-shift-slice scan-shift-top
 own-checks: $(OWN_CHECKS)
 
 # Vt mix and utilization
@@ -37,6 +37,10 @@ check-targets-slice:
 
 check-targets-top:
 	openroad -python -exit scripts/check_targets.py --level top --odb $(CHECK_TOP_ODB)
+
+# pin edges, slice rows and orientation, layers and chains of the final top
+check-floorplan-final:
+	openroad -python -exit scripts/check_floorplan.py --level top --odb $(CHECK_TOP_ODB) --settings flow/top/config.mk --chains 72
 
 # latency from the slice pins to jtx_data
 check-latency:
@@ -59,9 +63,17 @@ scan-shift-top:
 
 # Bad cases: each target passes only when its check fails for the planted fault.
 CHECK_BAD = $(CHECK_BUILD)/bad
-OWN_CHECKS_BAD = own-bad-slvt own-bad-latency own-bad-flat own-bad-flat-reference own-bad-slice-netlist own-bad-scan-order \
+OWN_CHECKS_BAD = own-bad-pins own-bad-slvt own-bad-latency own-bad-flat own-bad-flat-reference own-bad-slice-netlist own-bad-scan-order \
 	own-bad-scan-cut
 own-checks-bad: $(OWN_CHECKS_BAD)
+
+own-bad-pins:
+	mkdir -p $(CHECK_BAD)
+	CASE_ODB=$(CHECK_TOP_ODB) CASE_OUT=$(CHECK_BAD)/top_pins_north.odb openroad -no_init -exit tests/cases/own_pins_north.tcl \
+		> $(CHECK_BAD)/top_pins_north.log 2>&1
+	! openroad -python -exit scripts/check_floorplan.py --level top --odb $(CHECK_BAD)/top_pins_north.odb \
+		--settings flow/top/config.mk --chains 72 > $(CHECK_BAD)/top_pins_north.out 2>&1
+	grep -F "FAIL pins/jtx_.*" $(CHECK_BAD)/top_pins_north.out
 
 own-bad-slvt:
 	mkdir -p $(CHECK_BAD)

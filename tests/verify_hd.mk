@@ -1,6 +1,6 @@
 # Checks of the high-dynamics revision on the patched copy of eco/hd.mk, included by the Makefile after it
 
-.PHONY: hd-cases hd-model-test hd-bench hd-coverage hd-mutants hd-tb-patch
+.PHONY: hd-cases hd-model-test hd-bench hd-coverage hd-mutants hd-tb-patch hd-slice-place hd-early hd-early-bad
 
 # The revision's cases are generated in the copy, by its patched generators from
 # the revision's model, and its benches read them with +cases=.
@@ -32,6 +32,31 @@ hd-coverage: $(HD_CASES)
 hd-mutants: $(HD_CASES)
 	signoff run signoff/slice_hd.toml -j $(HD_SIGNOFF_JOBS) --only mutants --out build/signoff_mutants_slice_hd
 	signoff run signoff/top_hd.toml -j $(HD_SIGNOFF_JOBS) --only mutants --out build/signoff_mutants_top_hd
+
+# Early sign-off of the revision: its slice as placed, and its top synthesized
+# in a folder of its own on the abstract of the placed revision slice
+HD_EARLY_TOP = $(CURDIR)/build/top_hd_early
+
+hd-slice-place: hd-tree
+	$(MAKE) slice-place SLICE_BUILD=$(HD_SLICE_BUILD) SLICE_DESIGN=designs/slice_hd.json
+
+hd-early: views hd-slice-place
+	signoff run signoff/slice_hd.toml --early $(HD_SLICE_BUILD)/results/3_place.odb --out build/signoff_early_slice_hd
+	$(MAKE) --no-print-directory top-synth TOP_BUILD=$(HD_EARLY_TOP) TOP_DESIGN_JSON=$(HD_TOP_DESIGN) \
+		TOP_FILES="$(HD_TOP_FILES)" TOP_SLICE_RTL="$(HD_TOP_SLICE_RTL)" TOP_SLICE_VIEWS=$(HD_EARLY_TOP)/slice_views \
+		SLICE_BUILD=$(HD_SLICE_BUILD) SLICE_DESIGN=designs/slice_hd.json TOP_SLICE_PLACED=$(HD_SLICE_BUILD)/results/3_place.odb
+	signoff run signoff/top_hd.toml --early $(HD_EARLY_TOP)/results/1_2_yosys.v -D slice_views=$(HD_EARLY_TOP)/slice_views \
+		--out build/signoff_early_top_hd_synth
+
+# Planted fault, run by hand: the placed revision slice with an output port
+# that no constraint names must fail its early sign-off.
+hd-early-bad: views hd-slice-place
+	mkdir -p build/checks_hd/bad
+	CASE_ODB=$(HD_SLICE_BUILD)/results/3_place.odb CASE_OUT=build/checks_hd/bad/slice_spare_port.odb \
+		openroad -no_init -exit tests/cases/own_spare_port.tcl > build/checks_hd/bad/slice_spare_port.log 2>&1
+	! signoff run signoff/slice_hd.toml --early build/checks_hd/bad/slice_spare_port.odb \
+		--out build/signoff_early_slice_hd_bad > build/checks_hd/bad/early_spare_port.out 2>&1
+	grep "endpoints are unconstrained: spare_out" build/checks_hd/bad/early_spare_port.out
 
 # tb.patch is generated as rtl.patch is: edit the benches and the generators in
 # HD_WORK (the copy by default), then diff them against the checked-out files.

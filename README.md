@@ -145,11 +145,11 @@ Verilog, KLayout, Python 3 with NumPy and pytest, and patch.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, the slice through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, both slices through placement, the base slice's floorplan check with its 8 chains and its cut-chain case, and `signoff run --early` on every level (both slices as placed, both tops on their synthesized netlists) |
 | `make -k -j2 signoff` | rebuilds both levels of both revisions from the checkout to GDS (the revision's slice on the base's floorplan, its top as functional and timing ECOs of the base top's database), runs `signoff run` on each, then the own checks on both revisions and their failing cases |
 | `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): port registers late on the extracted clock moved up their leaf, slew buffers, buffers on free sites before slice inputs over 60 ps, super-low-Vt swaps and buffers on paths that miss setup (slice inputs with 10 ps more margin), delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
 | `make handoff` | hand-off views of both levels of both revisions: GDS, LEF, Liberty, SPEF and stand-alone SDC per corner, netlist |
-| `make own-checks`, `make own-checks-bad`, `make hd-own-checks` | Vt mix, utilization, latency, flat timing and scan shift on the final databases, each check on its planted fault, and the same checks on the revision |
+| `make own-checks`, `make own-checks-bad`, `make hd-own-checks` | Vt mix, utilization, the final top's floorplan check (pin edges, `clk` and `rst_n` in the middle channel, slice orientation, layers, 72 chains), latency, flat timing and scan shift on the final databases, each check on its planted fault, and the same checks on the revision |
 | `make hd-tree`, `make slice-hd`, `make top-hd-functional`, `make top-hd` | the revision's patched copy in `build/hd/tree`, its slice flow in `build/slice_hd`, and its top from the base top's final database in `build/top_hd` |
 | `make cases` | regenerates the testbench cases from the model |
 
