@@ -160,15 +160,16 @@ global-route stage sets the chains again on its own parasitics
 of slew at SS gets a larger driver, or a buffer of its own beside its slow
 sinks. Then each branch's chain is lengthened or shortened until its mean
 arrival is within 10 ps of the latest branch with its chain taken out, and the
-``s_axil_aclk`` chain follows. The global-route estimate put run c's register
-branches 82 ps later than extraction did and the slice pins 61 ps later, so
-the slices were balanced 20 ps early; run d2's slices still saw the clock
-about 40 ps after the top's registers on extraction, so the offset is 60 ps
-from run e. A chain of buffers speeds up more than a wire from SS to FF: on run
-c's balanced global route a branch without a chain arrived at FF at 0.71 of its
-SS arrival and one with 15 buffers at 0.62. So branches balanced at SS still
-differ at FF, by up to 75 ps in run c, which the hold repair after the balance
-covers; cutting the long clock wires leaves less of a branch's delay in wire.
+``s_axil_aclk`` chain follows. A slice's branch counts its view's insertion
+delay plus 25 ps (``TOP_BALANCE_SLICE_OFFSET``), so the slices are balanced
+25 ps early. The global-route estimate puts the top's register branches later
+against extraction than the slice pins (82 against 61 ps in run c), and the
+offset makes up for it. A chain of buffers speeds up more than a wire from SS
+to FF: on run c's balanced global route a branch without a chain arrived at FF
+at 0.71 of its SS arrival and one with 15 buffers at 0.62. So branches
+balanced at SS still differ at FF, by up to 75 ps in run c, which the hold
+repair after the balance covers; cutting the long clock wires leaves less of
+a branch's delay in wire.
 The leaf balance runs at the tree stage only: repeated on the global route in
 run e, its buffers (about 600 at the tree stage) left the incremental route
 congested (GRT-0116).

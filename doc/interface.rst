@@ -270,13 +270,35 @@ time (see :doc:`spec`), provided that its first beat leaves the dispatcher by
    * - navigation write against the channel's navigation read
      - the write takes the visit slot, that visit keeps its next data bit,
        and the following visit reads the new word
-   * - NAV half for another word while one half is staged
+   * - NAV half for another word, or for the staged half again, while one
+       half is staged
      - the staged half is discarded (status bit 2), the new half is staged
    * - update beat with no free entry (credit protocol broken)
      - the record is dropped, status bit 3
+   * - entry freed by a record that takes effect at visit ``V``
+     - the next record for that slice can leave from ``V + 6``
+   * - entry freed by a SLICE record taking effect at ``V``
+     - held eight cycles longer, the next record can leave from ``V + 14``
+   * - entry freed by a NAV record that moves into staging in cycle ``M``
+     - the next record can leave from ``M + 6``
+   * - two entries of one slice freed in one cycle
+     - the second credit follows one cycle later
 
-The host sends records in order of apply time, each at least 40 cycles before
-its visit. The scenario FIFO holds 4 records.
+No record is late if the host keeps four rules. Records are sent in order of
+their visit ``V`` (not of apply time), each accepted at least 40 cycles before
+its visit. At most four records for one slice have their visits within any 64
+consecutive cycles, so the slice has a credit when each record is released.
+For any ``n`` consecutive records, the last visit is at least ``4(n - 8)``
+cycles after the first, because the dispatcher sends one record per four
+cycles and a record's window is ``V - 40`` to ``V - 12``. An OFFSET write
+takes the bus and an entry as a SLICE record does, so a host that writes
+OFFSET while records are queued counts it in both bounds at the channel-0
+visit at which it takes effect.
+
+The scenario FIFO holds 4 records. After every slice has granted,
+``s_axis_scn_tready`` is high exactly when fewer than four accepted records
+are waiting. A record stops waiting in the cycle in which its first beat
+leaves the dispatcher.
 
 Registers
 ---------
@@ -284,7 +306,8 @@ Registers
 The AXI4-Lite slave decodes ``awaddr[15:2]`` and ``araddr[15:2]``, so the
 low two address bits are ignored. ``wstrb`` selects the bytes written. An
 unmapped address responds DECERR (``2'b11``) and changes nothing. A write to a
-read-only register responds OKAY and changes nothing.
+read-only register responds OKAY and changes nothing. ``rdata`` is 0 with an
+error response. Bits not listed below read 0.
 
 .. list-table::
    :header-rows: 1
@@ -387,6 +410,29 @@ Captures. If ``tb_epoch`` is high in cycle ``t``, the epoch capture takes
 cycle ``t``, FRAME_TIME takes ``T = t``. A capture in cycle ``t`` is seen by an
 access performed in cycle ``t + 2`` or later.
 
+Counts and status follow the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - seen by an access performed in
+   * - record accepted in cycle ``X`` (REC_ACCEPTED)
+     - ``X + 2`` or later
+   * - late decision in cycle ``d``, which is ``V - 12`` for a record waiting
+       at the head (REC_LATE)
+     - ``d + 2`` or later
+   * - a slice's ``stat_flags`` bit set in cycle ``s`` (FLAGS)
+     - ``s + 3`` or later. With ``t`` the cycle in which the record's first
+       beat left, an entry overflow is seen from ``t + 7``, and a NAV discard
+       from four cycles after the half's move into staging (``t + 11`` at the
+       earliest). A mixer saturation is seen from ``T + 4`` for a sample that
+       left the slice in ``T``
+   * - the last slice grants (STATUS[0])
+     - the cycle in which ``s_axis_scn_tready`` first rises, or later
+   * - ``jtx_valid`` (STATUS[1])
+     - the same cycle
+
 Held words. A read of EPOCH_TOW_LO copies EPOCH_TOW_HI, EPOCH_TIME_LO and
 EPOCH_TIME_HI of the same capture into holding registers, and reads of those
 three return the held copy until the next read of EPOCH_TOW_LO. So the host
@@ -397,9 +443,13 @@ their high words the same way. The holding registers are 0 after reset.
 OFFSET. A write clips the value, stores it, and queues a SLICE record for
 slice ``s`` and channel 0. For a write performed in cycle ``T_w``, the queued
 record's first beat leaves the dispatcher in the first cycle at or after
-``T_w + 2`` in which the bus is free and no scheduled record is due, and the
-record then takes effect as in Record timing. A second OFFSET write to the same slice
-before the first has left replaces it.
+``T_w + 2`` in which the bus is free, no scheduled record is due and the slice
+has a credit, and the record then takes effect as in Record timing. A second
+OFFSET write to the same slice replaces the queued record if it is performed
+at least two cycles before that record's first beat leaves. A later write
+queues a record of its own, which leaves after the first. Queued SLICE
+records of different slices leave lowest slice first, among the slices that
+have a credit.
 
 GAIN. A write performed in cycle ``T_w`` applies to the samples that leave the
 slice ports at ``T >= T_w + 8``.
@@ -434,7 +484,7 @@ access at a time.
    * - response
      - ``bvalid`` or ``rvalid`` high from the ``s_axil_aclk`` edge after the
        transfer until ``bready`` or ``rready``; the next request can be seen
-       from the second ``s_axil_aclk`` edge after that handshake
+       from the first ``s_axil_aclk`` edge after that handshake
    * - ``rst_q`` or ``rst_r`` low in ``T_a``
      - nothing is performed, the response is SLVERR (``2'b10``). No ready is
        high while ``rst_r`` is low, so such an access was transferred before

@@ -347,8 +347,9 @@ Records arrive on the scenario stream (format in :doc:`interface`). A record
 names a slice, a channel and an apply time ``A`` (the low 38 bits of ``T``). It
 takes effect at its channel's first visit ``V`` at or after ``A``:
 ``V = A + ((c + D - A) mod 64)`` when read as full time-base values, where
-``A`` stands for the one value of ``T`` within ``2^37`` cycles of the present
-that has those low bits.
+``A`` stands for the value of ``T`` with those low bits that lies within
+``2^36`` cycles of the cycle in which the record is accepted. The host keeps
+``A`` within that range.
 
 The scheduler takes records in arrival order. It releases a record to the
 dispatcher no earlier than ``V - 40``. The dispatcher sends a record as four
@@ -357,7 +358,10 @@ one record at a time, and only while the target slice has a credit. A record
 whose first beat cannot leave by ``V - 12`` is late: its ``V`` moves on by 64
 (as often as needed), the late counter counts it once, and the record is
 released no earlier than the new ``V - 40``. A record accepted at the port in
-cycle ``X`` can leave from ``X + 3``.
+cycle ``X`` can leave from ``X + 3``. The first beat of the record at the head
+of the queue leaves in the first cycle at or after both ``X + 3`` and
+``V - 40`` in which the bus is free and the slice has a credit. Records follow
+each other on the bus with no idle cycle.
 
 The slice holds up to four records. At a visit, the oldest held record for the
 channel takes effect, and one record at most. A second record for the same
@@ -372,13 +376,19 @@ It moves into the slice's staging register as soon as the staging register is
 empty or holds the other half of the same word (same channel and word index),
 and its credit is returned then. A NAV record for a different word while the
 staging register holds one half discards that half (status bit 2) and takes
-its place. While the staging register holds a complete word, later NAV records
-stay in their entries. The complete word is written in the next visit slot of
-its channel (that visit skips its navigation read), so the staging register
-empties within 65 cycles. Reads see the new word from the following visit.
+its place. A half for the same half of the staged word also replaces it
+(status bit 2). While the staging register holds a complete word, later NAV
+records stay in their entries. Counted from the cycle ``t`` in which a NAV
+record's first beat leaves the dispatcher, the half is in staging from
+``t + 8`` when the staging register holds no complete word. A complete word
+is written in the first visit slot of its channel at or after ``t + 6``,
+where ``t`` is that of the half that completed it (that visit skips its
+navigation read and keeps its next data bit), so the staging register empties
+within 65 cycles. Reads see the new word from the following visit.
 
-A slice frees an entry when its record takes effect or moves to staging, and
-pulses ``upd_credit`` once for each freed entry. Credits are granted only
+A slice frees an entry when its record takes effect (a SLICE record eight
+cycles later) or moves to staging, and pulses ``upd_credit`` once for each
+freed entry, at most once a cycle. Credits are granted only
 after the clearing round.
 
 Reset

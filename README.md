@@ -129,6 +129,15 @@ Open, and weaknesses found:
   global-route stage's content stamp and was left as it is. The comment on
   `slice_pin_buffers` in `flow/top/eco_procs.tcl` still breaks one line
   short (ECO stamp).
+- The dispatcher's header comment says that "a slot written in the same
+  cycle leaves with its new word". An OFFSET write performed in the cycle in
+  which the dispatcher chooses the queued record, or later, leaves that
+  record with the old word and queues one of its own (`doc/interface.rst`
+  gives the boundary). The RTL is frozen, so the comment stays.
+- An epoch capture in cycle `t` already shows in EPOCH_TOW_LO and
+  EPOCH_TIME to a read in `t + 1`, while EPOCH_COUNT changes for `t + 2`.
+  The interface promises only `t + 2`, so a read in `t + 1` can see the new
+  words with the old count (found by reading the register block).
 - CI takes the slice only through placement; the routes, the ECOs, the full
   sign-off runs and the own checks on the final databases are `make
   signoff`'s, which ran at 7649e3b. `.ci/run` passed at 7649e3b in a fresh
