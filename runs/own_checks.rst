@@ -72,6 +72,66 @@ read.
      - not run on the revision
      - pass
 
+Floorplan checks and the revision's early runs
+----------------------------------------------
+
+``scripts/check_floorplan.py`` holds a placed level to the floorplan and scan
+targets. CI runs it on the placed slice with its 8 chains, and ``make
+signoff`` runs it on the final top of both revisions (``check-floorplan-final``
+in ``own-checks``) with its 72 chains. At the top a chain counts when its
+scan input reaches a scan flop or a slice's scan input, since 64 of the 72
+chains enter a slice. CI also runs ``signoff run --early`` on the placed
+revision slice and on the revision top synthesized on the abstract of that
+slice (``hd-early``). Each check was seen to fail on a planted fault.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - where
+     - database
+     - result
+     - planted fault
+     - result on it
+   * - ``check-floorplan-slice``
+     - ``make ci``
+     - placed slice, ``.ci/run`` at 71dac50
+     - pass, 19 items, 8 of 8 chains
+     - ``scan_in[3]`` cut (``check-floorplan-bad``, in CI)
+     - ``FAIL scan/chains: 7 of 8``
+   * - ``hd-early``, revision slice
+     - ``make ci``
+     - placed revision slice, ``.ci/run`` at 71dac50
+     - ``SIGNOFF PARTIAL``: sdc 20/20, constrained 19/19, exceptions 3/3,
+       placement 2/2; 19,572 timed endpoints
+     - output port ``spare_out`` on a flop, no constraint (``hd-early-bad``,
+       by hand)
+     - ``FAIL constrained``: no output delay and unconstrained endpoint
+       ``spare_out`` in func and shift
+   * - ``hd-early``, revision top
+     - ``make ci``
+     - revision top's netlist on the placed revision slice's abstract,
+       ``.ci/run`` at 71dac50
+     - ``SIGNOFF PARTIAL``: sdc 21/21, constrained 19/19, exceptions 3/3;
+       13,510 timed endpoints
+     - as above, at the slice
+     -
+   * - ``check-floorplan-top``
+     - by hand
+     - placed top of the clean make at 255c791 (its flow is 7649e3b's)
+     - pass, 23 items, 72 of 72 chains, 492 ports on their edges
+     - ``jtx_*`` moved to the north edge (``own-bad-pins``' case)
+     - ``FAIL pins/jtx_.*: 34 ports, off the east edge``
+   * - ``check-floorplan-final``
+     - ``make signoff``, both revisions
+     - final top of each revision
+     - not run yet: no final top database has been made since the target
+       was added
+     - ``jtx_*`` moved to the north edge (``own-bad-pins``)
+     - not run yet
+
+Excerpts: ``runs/ci/ci_71dac50.txt``.
+
 Run r3s's flat miss
 -------------------
 
