@@ -138,10 +138,19 @@ Open, and weaknesses found:
   EPOCH_TIME to a read in `t + 1`, while EPOCH_COUNT changes for `t + 2`.
   The interface promises only `t + 2`, so a read in `t + 1` can see the new
   words with the old count (found by reading the register block).
-- CI takes the slice only through placement; the routes, the ECOs, the full
-  sign-off runs and the own checks on the final databases are `make
-  signoff`'s, which ran at 7649e3b. `.ci/run` passed at 7649e3b in a fresh
-  clone with an empty HOME (13.5 min).
+- CI takes both slices only through placement. It holds the placed slice
+  to its floorplan and 8 chains (a cut chain fails it) and runs `signoff run
+  --early` on all four levels, the revision slice as placed and the
+  revision top on its netlist. The routes, the ECOs, the full sign-off runs
+  and the own checks on the final databases are `make signoff`'s, which last
+  ran whole at 7649e3b. `.ci/run` passed at 71dac50 in a fresh clone with an
+  empty HOME (19.5 min on a loaded machine, `runs/ci/ci_71dac50.txt`).
+- The final top's floorplan check (`check-floorplan-final`, pin edges, the
+  middle channel, slice orientation, layers and 72 chains) and its planted
+  case (`own-bad-pins`) joined the own checks after that make, so no
+  `make signoff` has run them yet. By hand they pass and fail as they
+  should on the placed top of a clean make at 255c791
+  (`runs/own_checks.rst`).
 
 ## Tools
 
