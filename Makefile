@@ -65,7 +65,7 @@ mutants:
 
 # what .ci/run calls: the benches, the slices placed and held to their checks, early sign-off at every level
 ci: model-test bench coverage four-state slice-place check-floorplan early $(if $(filter 1,$(MUTANTS)),mutants) \
-	hd-model-test hd-bench hd-coverage hd-early $(if $(filter 1,$(MUTANTS)),hd-mutants)
+	hd-model-test hd-bench hd-coverage hd-check-floorplan hd-early $(if $(filter 1,$(MUTANTS)),hd-mutants)
 ci: HD_SIGNOFF_JOBS = $(shell nproc)
 
 # Full rebuild and sign-off of every level from a clean checkout, then the

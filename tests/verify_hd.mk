@@ -1,6 +1,6 @@
 # Checks of the high-dynamics revision on the patched copy of eco/hd.mk, included by the Makefile after it
 
-.PHONY: hd-cases hd-model-test hd-bench hd-coverage hd-mutants hd-tb-patch hd-slice-place hd-early hd-early-bad
+.PHONY: hd-cases hd-model-test hd-bench hd-coverage hd-mutants hd-tb-patch hd-slice-place hd-check-floorplan hd-early hd-early-bad
 
 # The revision's cases are generated in the copy, by its patched generators from
 # the revision's model, and its benches read them with +cases=.
@@ -39,6 +39,11 @@ HD_EARLY_TOP = $(CURDIR)/build/top_hd_early
 
 hd-slice-place: hd-tree
 	$(MAKE) slice-place SLICE_BUILD=$(HD_SLICE_BUILD) SLICE_DESIGN=designs/slice_hd.json
+
+# the placed revision slice against its utilization window, floorplan and 8 chains
+hd-check-floorplan: hd-slice-place
+	openroad -python -exit scripts/check_floorplan.py --level slice_hd --odb $(HD_SLICE_BUILD)/results/3_place.odb \
+		--settings flow/slice/config.mk --chains 8
 
 hd-early: views hd-slice-place
 	signoff run signoff/slice_hd.toml --early $(HD_SLICE_BUILD)/results/3_place.odb --out build/signoff_early_slice_hd
