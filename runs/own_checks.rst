@@ -76,7 +76,7 @@ Floorplan checks and the revision's early runs
 ----------------------------------------------
 
 ``scripts/check_floorplan.py`` holds a placed level to the floorplan and scan
-targets. CI runs it on the placed slice with its 8 chains, and ``make
+targets. CI runs it on both placed slices with their 8 chains, and ``make
 signoff`` runs it on the final top of both revisions (``check-floorplan-final``
 in ``own-checks``) with its 72 chains. At the top a chain counts when its
 scan input reaches a scan flop or a slice's scan input, since 64 of the 72
@@ -99,6 +99,13 @@ slice (``hd-early``). Each check was seen to fail on a planted fault.
      - pass, 19 items, 8 of 8 chains
      - ``scan_in[3]`` cut (``check-floorplan-bad``, in CI)
      - ``FAIL scan/chains: 7 of 8``
+   * - ``hd-check-floorplan``
+     - ``make ci``
+     - placed revision slice of the clean make at 255c791, by hand, and in
+       the clone of ``.ci/run`` at 695abd7
+     - pass, 19 items, utilization 52.3% (window 51 to 59%), 8 of 8 chains
+     - the same script and case as the base slice's
+     -
    * - ``hd-early``, revision slice
      - ``make ci``
      - placed revision slice, ``.ci/run`` at 71dac50

@@ -138,8 +138,8 @@ Open, and weaknesses found:
   EPOCH_TIME to a read in `t + 1`, while EPOCH_COUNT changes for `t + 2`.
   The interface promises only `t + 2`, so a read in `t + 1` can see the new
   words with the old count (found by reading the register block).
-- CI takes both slices only through placement. It holds the placed slice
-  to its floorplan and 8 chains (a cut chain fails it) and runs `signoff run
+- CI takes both slices only through placement. It holds both placed slices
+  to their floorplans and 8 chains (a cut chain fails the check) and runs `signoff run
   --early` on all four levels, the revision slice as placed and the
   revision top on its netlist. The routes, the ECOs, the full sign-off runs
   and the own checks on the final databases are `make signoff`'s, which last
@@ -163,7 +163,7 @@ Verilog, KLayout, Python 3 with NumPy and pytest, and patch.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, both slices through placement, the base slice's floorplan check with its 8 chains and its cut-chain case, and `signoff run --early` on every level (both slices as placed, both tops on their synthesized netlists) |
+| `make ci` | the test command: model unit tests, `signoff run --only lock,design,bench`, coverage and mutants at both levels of both revisions, the four-state run, both slices through placement, their floorplan checks with 8 chains each and the cut-chain case, and `signoff run --early` on every level (both slices as placed, both tops on their synthesized netlists) |
 | `make -k -j2 signoff` | rebuilds both levels of both revisions from the checkout to GDS (the revision's slice on the base's floorplan, its top as functional and timing ECOs of the base top's database), runs `signoff run` on each, then the own checks on both revisions and their failing cases |
 | `make top-eco` | the ECO on the routed top in two passes (`build/top/eco_first`, then `build/top/eco`): port registers late on the extracted clock moved up their leaf, slew buffers, buffers on free sites before slice inputs over 60 ps, super-low-Vt swaps and buffers on paths that miss setup (slice inputs with 10 ps more margin), delay cells for hold, then detailed routing of the changed nets; the second pass's results are the top's final ones |
 | `make handoff` | hand-off views of both levels of both revisions: GDS, LEF, Liberty, SPEF and stand-alone SDC per corner, netlist |
