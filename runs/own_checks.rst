@@ -95,30 +95,29 @@ slice (``hd-early``). Each check was seen to fail on a planted fault.
      - result on it
    * - ``check-floorplan-slice``
      - ``make ci``
-     - placed slice, ``.ci/run`` at 71dac50
+     - placed slice, ``.ci/run`` at 86e6da9
      - pass, 19 items, 8 of 8 chains
      - ``scan_in[3]`` cut (``check-floorplan-bad``, in CI)
      - ``FAIL scan/chains: 7 of 8``
    * - ``hd-check-floorplan``
      - ``make ci``
-     - placed revision slice of the clean make at 255c791, by hand, and in
-       the clone of ``.ci/run`` at 695abd7
+     - placed revision slice, ``.ci/run`` at 86e6da9
      - pass, 19 items, utilization 52.3% (window 51 to 59%), 8 of 8 chains
      - the same script and case as the base slice's
      -
    * - ``hd-early``, revision slice
      - ``make ci``
-     - placed revision slice, ``.ci/run`` at 71dac50
+     - placed revision slice, ``.ci/run`` at 86e6da9
      - ``SIGNOFF PARTIAL``: sdc 20/20, constrained 19/19, exceptions 3/3,
        placement 2/2; 19,572 timed endpoints
      - output port ``spare_out`` on a flop, no constraint (``hd-early-bad``,
-       by hand)
+       by hand in the clone of ``.ci/run`` at 71dac50)
      - ``FAIL constrained``: no output delay and unconstrained endpoint
        ``spare_out`` in func and shift
    * - ``hd-early``, revision top
      - ``make ci``
      - revision top's netlist on the placed revision slice's abstract,
-       ``.ci/run`` at 71dac50
+       ``.ci/run`` at 86e6da9
      - ``SIGNOFF PARTIAL``: sdc 21/21, constrained 19/19, exceptions 3/3;
        13,510 timed endpoints
      - as above, at the slice
@@ -137,7 +136,7 @@ slice (``hd-early``). Each check was seen to fail on a planted fault.
      - ``jtx_*`` moved to the north edge (``own-bad-pins``)
      - not run yet
 
-Excerpts: ``runs/ci/ci_71dac50.txt``.
+Excerpts: ``runs/ci/ci_86e6da9.txt``.
 
 Run r3s's flat miss
 -------------------

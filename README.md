@@ -143,8 +143,8 @@ Open, and weaknesses found:
   --early` on all four levels, the revision slice as placed and the
   revision top on its netlist. The routes, the ECOs, the full sign-off runs
   and the own checks on the final databases are `make signoff`'s, which last
-  ran whole at 7649e3b. `.ci/run` passed at 71dac50 in a fresh clone with an
-  empty HOME (19.5 min on a loaded machine, `runs/ci/ci_71dac50.txt`).
+  ran whole at 7649e3b. `.ci/run` passed at 86e6da9 in a fresh clone with an
+  empty HOME (18.3 min on a loaded machine, `runs/ci/ci_86e6da9.txt`).
 - The final top's floorplan check (`check-floorplan-final`, pin edges, the
   middle channel, slice orientation, layers and 72 chains) and its planted
   case (`own-bad-pins`) joined the own checks after that make, so no
