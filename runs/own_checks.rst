@@ -128,6 +128,13 @@ slice (``hd-early``). Each check was seen to fail on a planted fault.
      - pass, 23 items, 72 of 72 chains, 492 ports on their edges
      - ``jtx_*`` moved to the north edge (``own-bad-pins``' case)
      - ``FAIL pins/jtx_.*: 34 ports, off the east edge``
+   * - the same script
+     - by hand
+     - routed top before its ECO, the same make
+     - pass, 23 items, utilization 26.9%, no signal wire above M7, 72 of 72
+       chains (15 s)
+     -
+     -
    * - ``check-floorplan-final``
      - ``make signoff``, both revisions
      - final top of each revision
