@@ -607,6 +607,17 @@ hold at the fast corner, and their DRC is the router's count.
      - +4.9 (FF)
      - 0
      - 0 (router)
+   * - :doc:`top-route <top_route>` r4
+     - clean clone of 255c791 on a new machine, to the base top's sign-off
+     - sign-off PASS; own checks, revision top and release not reached
+     - 451.656 x 300.1
+     -
+     -
+     - +13.0 (sign-off, SS)
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0 (router)
 
 Cell counts include taps and end caps unless stated. The hold figures are
 before the clock tree and before hold repair.

@@ -137,11 +137,12 @@ slice (``hd-early``). Each check was seen to fail on a planted fault.
      -
    * - ``check-floorplan-final``
      - ``make signoff``, both revisions
-     - final top of each revision
-     - not run yet: no final top database has been made since the target
-       was added
+     - final base top of run ``top-route`` r4, by hand with the commands of
+       both targets (no ``make signoff`` has run them yet); the revision
+       top's final database was not reached
+     - pass, 24 items, 72 of 72 chains (``runs/ci/floorplan_final_r4.txt``)
      - ``jtx_*`` moved to the north edge (``own-bad-pins``)
-     - not run yet
+     - ``FAIL pins/jtx_.*: 34 ports, off the east edge``
 
 Excerpts: ``runs/ci/ci_86e6da9.txt``.
 

@@ -149,8 +149,14 @@ Open, and weaknesses found:
   middle channel, slice orientation, layers and 72 chains) and its planted
   case (`own-bad-pins`) joined the own checks after that make, so no
   `make signoff` has run them yet. By hand they pass and fail as they
-  should on the placed top of a clean make at 255c791
-  (`runs/own_checks.rst`).
+  should on the placed, routed and final base top of run `top-route` r4;
+  the revision top's final database was not reached (`runs/own_checks.rst`).
+- A clean make at 255c791 on a new machine (run `top-route` r4) does not
+  repeat run r3's database: its global route departs from r3's at the
+  timing repair, with the same scripts and 8 threads (cause not traced). Its
+  base top signs off (`SIGNOFF PASS top: 29 passed`, setup +13.0 ps, hold
+  +5.5 ps at FF); its own checks, revision top and release runs were not
+  reached, so the figures above stay those of runs r3v and g.
 
 ## Tools
 
