@@ -2,7 +2,7 @@
 
 Run inside OpenROAD:
   openroad -python -exit scripts/check_floorplan.py --level top --odb build/top/results/3_place.odb \
-      --settings flow/top/config.mk [--chains 72]
+      --settings flow/top/config.mk --chains 72
 It prints one line per item and exits 1 on any failure.
 """
 
@@ -339,10 +339,7 @@ def check_scan(block, chains, report):
                 elif PASS_THROUGH.match(master) and iterm.isInputSignal():
                     nets += [other.getNet() for other in iterm.getInst().getITerms() if other.isOutputSignal() and other.getNet()]
         stitched += found
-    if chains:
-        report.item("scan/chains", stitched == chains, f"{stitched} of {chains} scan inputs reach a scan flop or a slice's scan input")
-    else:
-        print(f"INFO scan/chains: {stitched} chains stitched; chains are not expected yet (--chains N holds them)")
+    report.item("scan/chains", stitched == chains, f"{stitched} of {chains} scan inputs reach a scan flop or a slice's scan input")
 
 
 def main():
@@ -350,7 +347,7 @@ def main():
     parser.add_argument("--level", choices=sorted(LEVELS), required=True)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", required=True, help="the level's flow/*/config.mk")
-    parser.add_argument("--chains", type=int, default=0, help="chains expected stitched")
+    parser.add_argument("--chains", type=int, required=True, help="chains expected stitched")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
