@@ -144,7 +144,11 @@ Open, and weaknesses found:
   revision top on its netlist. The routes, the ECOs, the full sign-off runs
   and the own checks on the final databases are `make signoff`'s, which last
   ran whole at 7649e3b. `.ci/run` passed at 86e6da9 in a fresh clone with an
-  empty HOME (18.3 min on a loaded machine, `runs/ci/ci_86e6da9.txt`).
+  empty HOME (18.3 min on a loaded machine, `runs/ci/ci_86e6da9.txt`). The
+  later commits change records and make `--chains` a required argument of
+  `scripts/check_floorplan.py` (every caller already passed it); that change
+  was rerun by hand on the placed slice, its cut-chain case and run r4's
+  final top, not through `.ci/run`.
 - The final top's floorplan check (`check-floorplan-final`, pin edges, the
   middle channel, slice orientation, layers and 72 chains) and its planted
   case (`own-bad-pins`) joined the own checks after that make, so no
