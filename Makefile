@@ -75,7 +75,9 @@ ci: HD_SIGNOFF_JOBS = $(shell nproc)
 signoff-slice: slice-handoff
 	signoff run signoff/slice.toml -j 8 --record --out build/signoff_slice; echo $$? > build/signoff_slice.rc
 
-signoff-top: top-eco top-handoff
+# The top's sign-off reads the slice's report (macro power and IR), which
+# the slice's sign-off empties and rewrites: order them.
+signoff-top: top-eco top-handoff | signoff-slice
 	signoff run signoff/top.toml -j 8 --record --out build/signoff_top; echo $$? > build/signoff_top.rc
 
 # The revision's slice is frozen to the base slice's final database and its
