@@ -59,14 +59,14 @@ signed off on its own routed database:
 
 The revision's top keeps the base top's layout: a functional ECO of the base
 top's final database adds the read path of CONFIG bit 4 (27 cells in, 12
-out on run ``top-route`` r3v), and the timing ECO routes it with the
+out on run ``top-route`` r4), and the timing ECO routes it with the
 revision's slice views. Its pins, pin order, outline and clock tree are held
 to the base top's by sign-off's frozen check. The revision top of run
-``top-hd`` g signs off with setup +10.8 ps at SS, hold +4.9 ps at FF and
-186.4 mW on the sustained workload at TT, against +8.5 ps, +4.9 ps and
-178.4 mW for the base top of run ``top-route`` r3v. Flat timing across
-the hierarchy passes on both: scan paths +19.6 ps at SS on the revision and
-+22.0 ps on the base, hold +4.2 ps and +4.9 ps at FF.
+``top-hd`` h signs off with setup +13.6 ps at SS, hold +4.8 ps at FF and
+186.4 mW on the sustained workload at TT, against +13.0 ps, +5.5 ps and
+178.4 mW for the base top of run ``top-route`` r4. Flat timing across
+the hierarchy passes on both: scan paths +28.5 ps at SS on the revision and
++33.5 ps on the base, hold +4.2 ps and +5.5 ps at FF.
 
 Views
 -----
@@ -108,8 +108,8 @@ keeps every slice input under 60 ps at SS (its ECO, run ``top-route`` r3v:
 worst 42.1 ps), and flat timing measures what the models leave out: on run
 r3s it read 9.4 ps less than sign-off on the worst path into a slice input.
 So the top's ECO repairs paths into slice inputs to 10 ps more setup margin
-than the rest (``TOP_ECO_PIN_SETUP_MARGIN``), and on run r3v flat timing
-reads the scan paths into the slices at +22.0 ps at SS. An integrator who
+than the rest (``TOP_ECO_PIN_SETUP_MARGIN``), and on run r4 flat timing
+reads the scan paths into the slices at +33.5 ps at SS. An integrator who
 drives a slice from other logic should hold the same margin. The top's own models are written with the constraints'
 ``BUFx4_ASAP7_75t_R`` driving every input.
 
@@ -167,7 +167,7 @@ Power
 
 On the sustained workload (512 channels, one output word per cycle) at TT a
 slice takes 19.9 mW in the base and 21.0 mW in the revision, and the base
-top 178.4 mW with its slices (run ``top-route`` r3v). The SRAMs have typical
+top 178.4 mW with its slices (run ``top-route`` r4). The SRAMs have typical
 views only: their delays carry a 10% derate at the other corners in place of
 5%, and their power is a fixed figure for each macro, given in the
 sign-off limits. Every timing figure through

@@ -608,16 +608,35 @@ hold at the fast corner, and their DRC is the router's count.
      - 0
      - 0 (router)
    * - :doc:`top-route <top_route>` r4
-     - clean clone of 255c791 on a new machine, to the base top's sign-off
-     - sign-off PASS; own checks, revision top and release not reached
+     - clean clone from an empty build on a new machine, begun at 255c791 and ended at 106746c
+     - sign-off PASS, recorded, release PASS; flat timing passes (scan +33.5 ps, functional +13.0 ps at SS); delivered
      - 451.656 x 300.1
      -
-     -
+     - 5,922
      - +13.0 (sign-off, SS)
      - 0
      - +5.5 (FF)
      - 0
      - 0 (router)
-
-Cell counts include taps and end caps unless stated. The hold figures are
-before the clock tree and before hold repair.
+   * - :doc:`top-route <top_route>` r4g
+     - run r4's global-route stage rerun on its tree, same machine and 8 threads
+     - does not repeat run r4: the placer's second legalization attempt differs; not routed
+     - 451.656 x 300.1
+     -
+     -
+     - +0.3 (global route, SS)
+     -
+     - +11.5
+     - 0 (first global route)
+     - not run
+   * - :doc:`top-hd <top_hd>` h
+     - functional ECO and two timing-ECO passes on run r4 (commit 106746c), clean clone
+     - sign-off PASS, ``frozen`` passing, recorded; flat timing passes (scan +28.5 ps at SS); delivered
+     - 451.656 x 300.1
+     -
+     - 5,926
+     - +13.6 (sign-off, SS)
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0 (router)

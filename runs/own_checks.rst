@@ -9,14 +9,16 @@ chain. Each fails on a missing file, an unread line or a crash, and each was
 seen to fail on a bad input that the project keeps in ``tests/cases/``. The
 make targets are in ``scripts/checks.mk``, with the databases as variables.
 
-The figures below are from the clean clone's ``make -k -j2 signoff`` at
-commit 7649e3b: the slice of run ``slice-route`` r3, the top of run
-``top-route`` r3v, the revision slice of run ``slice-hd`` b and the
-revision top of run ``top-hd`` g, on sign-off's netlists and extraction of
-each (``build/signoff_*``). The make ran ``own-checks`` and
-``own-checks-bad`` after the top's sign-off and ``hd-own-checks`` after the
-revision top's (``runs/top_route/checks_r3v.txt``,
-``runs/top_hd/checks_g.txt``). The sections after the table keep the
+The figures below are from the clean clone's ``make -k -j2 signoff``,
+begun from an empty build at commit 255c791 and ended at 106746c: the slice
+of run ``slice-route`` r3 (rebuilt), the top of run ``top-route`` r4, the
+revision slice of run ``slice-hd`` b (rebuilt) and the revision top of run
+``top-hd`` h, on sign-off's netlists and extraction of each
+(``build/signoff_*``). The make ran ``own-checks`` and ``own-checks-bad``
+after the top's sign-off and ``hd-own-checks`` after the revision top's
+(``runs/top_route/checks_r4.txt``, ``runs/top_hd/checks_h.txt``). The
+previous figures, of runs r3v and g at 7649e3b, are in
+``runs/top_route/checks_r3v.txt`` and ``runs/top_hd/checks_g.txt``. The sections after the table keep the
 earlier runs on which each check was written, each under the run that it
 read.
 
@@ -26,14 +28,14 @@ read.
    * - check
      - make target
      - target
-     - base (runs slice-route r3, top-route r3v)
-     - revision (runs slice-hd b, top-hd g)
+     - base (runs slice-route r3, top-route r4)
+     - revision (runs slice-hd b, top-hd h)
      - result
    * - SLVT share of cells
      - ``check-targets-slice``, ``check-targets-top``
      - at most 25% at each level
-     - slice 8.9% of 30,754 cells, top 5.3% of 53,582
-     - slice 10.3% of 33,190, top 5.3% of 53,631
+     - slice 8.9% of 30,754 cells, top 5.1% of 53,570
+     - slice 10.3% of 33,190, top 5.2% of 53,615
      - pass
    * - utilization
      - ``check-targets-slice``, ``check-targets-top``
@@ -50,8 +52,8 @@ read.
    * - flat timing, both modes, three corners
      - ``flat-timing``
      - no negative setup or hold slack, functional and scan paths apart
-     - functional: setup +8.5 ps at SS, hold +8.3 ps at SS and +4.9 ps at FF; scan paths +22.0 ps at SS
-     - functional: setup +10.8 ps, hold +8.8 ps at SS and +4.2 ps at FF; scan paths +19.6 ps at SS
+     - functional: setup +13.0 ps at SS, hold +7.6 ps at SS and +5.5 ps at FF; scan paths +33.5 ps at SS
+     - functional: setup +13.6 ps, hold +7.7 ps at SS and +4.2 ps at FF; scan paths +28.5 ps at SS
      - pass, 6 of 6 sessions clean in each
    * - scan shift, slice
      - ``scan-shift-slice``
@@ -65,10 +67,16 @@ read.
      - 72 of 72 chains, lengths 97 to 877, 1,882 cycles
      - 72 of 72 chains
      - pass
+   * - floorplan of the final top
+     - ``check-floorplan-final``
+     - pin edges, ``clk`` and ``rst_n`` in the middle channel, slice orientation, M7 signals and M9 supply, 72 chains
+     - 23 items, 72 of 72 chains
+     - the same
+     - pass
    * - the checks' bad cases
      - ``own-checks-bad``
      - each check fails on its planted fault
-     - all six fail as they should: SLVT-heavy copy 72.1%, latency table 17 cycles, renamed SPEF net, slice register as port reference, chain-order file one flop short, cut scan input
+     - all seven fail as they should: ``jtx_*`` moved north, SLVT-heavy copy 72.1%, latency table 17 cycles, renamed SPEF net, slice register as port reference, chain-order file one flop short, cut scan input
      - not run on the revision
      - pass
 
@@ -138,13 +146,21 @@ slice (``hd-early``). Each check was seen to fail on a planted fault.
    * - ``check-floorplan-final``
      - ``make signoff``, both revisions
      - final base top of run ``top-route`` r4, by hand with the commands of
-       both targets (no ``make signoff`` has run them yet); the revision
-       top's final database was not reached
-     - pass, 24 items, 72 of 72 chains (``runs/ci/floorplan_final_r4.txt``)
+       both targets, before they joined ``make signoff``
+     - pass, 23 items, 72 of 72 chains (``runs/ci/floorplan_final_r4.txt``)
      - ``jtx_*`` moved to the north edge (``own-bad-pins``)
      - ``FAIL pins/jtx_.*: 34 ports, off the east edge``
+   * - the same target
+     - ``make signoff`` in the clean clone at 106746c
+     - final base top of run ``top-route`` r4 (``own-checks``) and final
+       revision top of run ``top-hd`` h (``hd-own-checks``)
+     - pass on both, 23 items, 72 of 72 chains
+       (``runs/top_route/checks_r4.txt``, ``runs/top_hd/checks_h.txt``)
+     - ``own-bad-pins`` in the same make, on run r4
+     - ``FAIL pins/jtx_.*: 34 ports, off the east edge``
 
-Excerpts: ``runs/ci/ci_86e6da9.txt``.
+Excerpts: ``runs/ci/ci_86e6da9.txt``, ``runs/top_route/checks_r4.txt``,
+``runs/top_hd/checks_h.txt``.
 
 Run r3s's flat miss
 -------------------

@@ -424,3 +424,87 @@ run f, is now +4.2 ps (hold at FF).
 Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
 same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
 ``frozen`` and ``record`` included (``runs/top_hd/release_g.txt``).
+
+Run h: the revision on run r4
+-----------------------------
+
+Run h is the revision part of the clean clone's ``make -k -j2 signoff``,
+begun at 255c791 and ended at 106746c (``runs/top_route.rst``, "Run r4"),
+on run ``top-route`` r4's final database. The flow is run g's; only the
+base database differs.
+
+The functional ECO made the same change as on runs e to g (27 cells added,
+12 removed, 97 nets changed). The first timing-ECO pass read 19 hold misses
+at FF (-64.1 ps) and put in 25 delay cells. Two of them found no room in
+the first legalization, which released the 676 placed cells within 4 um;
+the detailed route of the 884 nets then touched ran clean in 2,152 s on 7
+threads, but left 6 endpoints under setup at SS, all into
+``u_registers.write_value``, and one pin over the slew limit. The second
+pass buffered that pin, swapped 46 gates to super-low Vt on the six paths,
+put in 4 delay cells and routed clean in 1,796 s::
+
+   first pass:
+   [INFO FLW-0980] before, fast, ports as sign-off reads them: setup WNS 185.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS -64.1 ps, 19 failing; ...
+   [WARNING FLW-0992] legalization: 2 cells found no room, 676 placed cells within 4 um released
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS -41.7 ps, TNS -188.3 ps, 6 endpoints failing; hold WNS 7.7 ps, 0 failing; max slew 1, ...
+   second pass:
+   [INFO FLW-0957] ECO setup: 7 gates to super-low Vt on the path to u_registers.write_value[8]$_DFF_P_/D, -41.7 ps before and 16.0 ps after
+   [INFO FLW-0980] after, slow, ports as sign-off reads them: setup WNS 13.6 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 7.7 ps, 0 failing; max slew 0, ...
+   [INFO FLW-0980] after, fast, ports as sign-off reads them: setup WNS 185.1 ps, TNS 0.0 ps, 0 endpoints failing; hold WNS 4.8 ps, 0 failing; ...
+
+Which net of the first pass's reroute made the slew and the 41.7 ps was
+not read; the second pass's figures are on its own extraction.
+
+Sign-off, recorded (``runs/top_hd/signoff_h.txt``)::
+
+   SIGNOFF PASS top_hd: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` passes with no change to pins, pin order, outline or clock tree
+against run r4's final database. Against run g:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run g (on run r3v)
+     - run h (on run r4)
+   * - setup, SS
+     - +10.8 ps
+     - +13.6 ps
+   * - hold, FF / TT / SS
+     - +4.9 / +6.0 / +8.8 ps
+     - +4.8 / +6.0 / +7.7 ps
+   * - port skew of ``clk``, SS
+     - 37.0 ps
+     - 35.5 ps (``u_timebase.epoch_tow[58]``)
+   * - clock slew, TT
+     - 51.6 ps
+     - 56.1 ps, limit 60
+   * - worst data slew, SS
+     - 313.9 ps
+     - 313.2 ps (``_38687_/B``), limit 320
+   * - static drop, VDD / VSS
+     - 1.99% / 1.96%
+     - 1.99% / 1.96%
+   * - power, sustained workload at TT
+     - 186.4 mW
+     - 186.4 mW
+   * - cell area, wire
+     - 5,928 um2, 349.1 mm
+     - 5,926 um2, 349.9 mm
+   * - cells in all levels
+     - 258,112
+     - 258,112
+   * - flat timing, func at SS
+     - functional +10.8 ps; scan +19.6 ps
+     - functional +13.6 ps; scan +28.5 ps; all six sessions clean
+
+The revision's own checks all pass (``runs/top_hd/checks_h.txt``): Vt mix
+(5.2% SLVT at the top, 10.3% in the slice), utilization, the final top's
+floorplan check (``check-floorplan-final``, 23 items, 72 of 72 chains),
+latency 16 cycles, flat timing with hold +4.2 ps at FF as its least
+margin, and scan shift through the slice's 8 chains and the top's 72.
+
+Its release run (``signoff run signoff/top_hd.toml --release -j 4``, the
+same clone after the make) ends ``SIGNOFF PASS top_hd: 31 passed``,
+``frozen`` and ``record`` included (``runs/top_hd/release_h.txt``).

@@ -17,9 +17,9 @@ it): the navigation store against the west edge, the two context-macro
 stacks facing each other across the carrier corridor, and the signal pins on
 the south edge.
 
-![Routed top, run top-route r3v](runs/top_route/top_routed_r3v.png)
+![Routed top, run top-route r4](runs/top_route/top_routed_r4.png)
 
-The routed top (run `top-route` r3v, 451.656 x 300.1 um): two rows of four
+The routed top (run `top-route` r4, 451.656 x 300.1 um): two rows of four
 slices with 12 um channels, the sample path in the east band and the
 transport pins on the east edge.
 
@@ -32,39 +32,46 @@ a clean clone at that commit (3 h 15 min). It differs from release 1.0
 now reads every endpoint under its limit; the commits after it change
 records and documents only. Release notes: `doc/release_notes.rst`.
 
+Release 1.1's flow was rebuilt from an empty build on a new machine (runs
+`top-route` r4 and `top-hd` h). The slices repeat their runs; the tops do
+not: the global route's legalization does not repeat cell for cell, even
+on one machine (run `top-route` r4g, see the open items). Runs r4 and h sign off and pass every own check and
+the release bars, and are the delivered databases; the figures below are
+theirs.
+
 ## Targets and results
 
-The figures come from that clean clone (`build/` linked to an empty folder
-when it was made) and its `make -k -j2 signoff` at commit 7649e3b, whose
-content stamps rerun a stage whenever its inputs change. The slice (run
-`slice-route` r3) was built at commit b6f37f6, the revision slice (run
-`slice-hd` b) at c21eb7e, the top's synthesis to tree at c21eb7e and its
-global and detailed route at 4eaf7c4 (run `top-route` r3), with no input of
-those stages changed since; the top's ECO, hand-off views and sign-off (run
-`top-route` r3v) and the revision top (run `top-hd` g, functional and
-timing ECOs on run r3v's database) ran in that make, which signed off all
-four levels and ran the own checks of both revisions, all passing. The run
-table is in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`.
-The RTL is frozen at commit f644ea2; the revision's RTL is
-`eco/hd/rtl.patch`.
+The figures come from one clean clone (`build/` linked to an empty folder
+when it was made) and its `make -k -j2 signoff`, begun at commit 255c791 and
+ended at 106746c, whose content stamps rerun a stage whenever its inputs
+change; no stamped input changed between the two commits. The make built
+every level from the checkout: the slice (run `slice-route` r3, rebuilt
+with every figure that sign-off records unchanged), the revision slice (run
+`slice-hd` b, likewise), the top (run `top-route` r4) and the revision top
+(run `top-hd` h, functional and timing ECOs on run r4's database). It
+signed off all four levels and ran the own checks of both revisions, all
+passing. It ran in two parts: 5 h 30 min until it was stopped during the
+revision top's ECO, then 2 h 22 min resumed on the same build. The run
+table is in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
+frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
 | target | specification | base | high-dynamics | run or check |
 |---|---|---|---|---|
 | throughput | 512 channels, one output word per cycle | 512 channels, 1.000 word per cycle | the same, every channel with non-zero r | bench `workload` |
 | main clock, slice | 1.0 GHz at SS 0.63 V 100 C with OCV | +61.6 ps setup, extracted | +78.0 ps | `slice-route` r3, `slice-hd` b, sign-off `slack` |
 | hold, slice | met at the fast corner | +5.8 ps at FF | +4.2 ps | `slice-route` r3, `slice-hd` b |
-| main clock, top | 1.0 GHz | +8.5 ps setup at SS, extracted | +10.8 ps | `top-route` r3v, `top-hd` g, sign-off `slack` |
-| hold, top | met at every corner | +4.9 ps at FF, +6.2 at TT, +8.3 at SS | +4.9, +6.0, +8.8 ps | `top-route` r3v, `top-hd` g |
-| flat timing, top with slices | met | met: functional setup +8.5 ps, hold +4.9 ps at FF; scan +22.0 ps | met: functional +10.8 ps, hold +4.2 ps at FF; scan +19.6 ps | `top-route` r3v, `top-hd` g, `make flat-timing` |
+| main clock, top | 1.0 GHz | +13.0 ps setup at SS, extracted | +13.6 ps | `top-route` r4, `top-hd` h, sign-off `slack` |
+| hold, top | met at every corner | +5.5 ps at FF, +6.1 at TT, +7.6 at SS | +4.8, +6.0, +7.7 ps | `top-route` r4, `top-hd` h |
+| flat timing, top with slices | met | met: functional setup +13.0 ps, hold +5.5 ps at FF; scan +33.5 ps | met: functional +13.6 ps, hold +4.2 ps at FF; scan +28.5 ps | `top-route` r4, `top-hd` h, `make flat-timing` |
 | samples per visit | 2 to 4 | 2 | 2 | `slice-synth-s4`, `slice-synth-s2` |
 | slice size | about 27,000 cells | 28,364 synthesized, 30,754 routed with taps | 30,666 and 33,190 | sign-off `size`, `make check-targets-slice` |
 | slice outline and utilization | 1:1.5; about 51% base, 55% revision | 92.664 x 139.05 um, 51.1% | the same outline, 55.3% | `slice-route` r3, `slice-hd` b |
 | top die | two rows of four slices, channels at most 12 um | 451.656 x 300.1 um, 12 um channels; 241,077 cells in all levels | the same outline, pins, pin order and clock tree (sign-off `frozen`); 258,112 cells | `flow/top/config.mk`, sign-off `levels` |
 | top pipeline latency | at most 21 cycles | 16 cycles on I (17 on Q), word r at T = 110 + r | the same | bench, `make check-latency` |
-| SLVT share | at most 25% | slice 8.9%, top 5.3% | slice 10.3%, top 5.3% | `make check-targets-slice`, `check-targets-top` |
+| SLVT share | at most 25% | slice 8.9%, top 5.1% | slice 10.3%, top 5.2% | `make check-targets-slice`, `check-targets-top` |
 | static IR drop | 3% per rail (0.5% slice, 2.5% top) | slice 0.25% VDD; top 1.90% | slice 0.32%, top 1.99% | sign-off `ir` |
-| clock slew | 60 ps at TT | slice 40.9 ps, top 51.6 ps | slice 49.7 ps, top 51.6 ps | sign-off `clocks` |
-| port skew, top | 50 ps from the mean at SS | 33.9 ps | 37.0 ps | sign-off `clocks` |
+| clock slew | 60 ps at TT | slice 40.9 ps, top 56.1 ps | slice 49.7 ps, top 56.1 ps | sign-off `clocks` |
+| port skew, top | 50 ps from the mean at SS | 34.2 ps | 35.5 ps | sign-off `clocks` |
 | power, sustained workload at TT | estimate | slice 19.9 mW, top with its slices 178.4 mW | slice 21.0 mW, top 186.4 mW | sign-off `power` |
 | coverage | 90% of lines and branches | slice 100% and 100%, top 99.3% and 99.0% | the same | sign-off `coverage` |
 | scan | 8 chains per slice, 8 at the top | 8 of 8 slice chains, 72 of 72 through the top | the same | `make scan-shift-slice`, `scan-shift-top` |
@@ -74,45 +81,56 @@ The RTL is frozen at commit f644ea2; the revision's RTL is
 Closed: the specification, the review table and the RTL of both levels,
 which is frozen; the bit-exact model; both benches with coverage and the
 mutant bars in CI, on both revisions; the four-state run. From the clean
-clone's make at 7649e3b: the slice (`SIGNOFF PASS slice: 28 passed`, run
-`slice-route` r3), the revision slice on the frozen outline with its pins,
-pin order and outline held to the base slice by sign-off's `frozen` check
-(`SIGNOFF PASS slice_hd: 29 passed`, run `slice-hd` b), the top (`SIGNOFF
-PASS top: 29 passed`, run `top-route` r3v, `runs/top_route/signoff_r3v.txt`)
-and the revision top (`SIGNOFF PASS top_hd: 30 passed`, run `top-hd` g,
-`runs/top_hd/signoff_g.txt`), its pins, pin order, outline and clock tree
-held to run r3v's by `frozen`; each recorded into `runs/signoff.csv`, with
-their hand-off views. Both revisions pass every own check, flat timing
-across the hierarchy included (`runs/top_route/checks_r3v.txt`,
-`runs/top_hd/checks_g.txt`), and `signoff/pending` is empty. The release
+clone's make ended at 106746c: the slice (`SIGNOFF PASS slice: 28 passed`,
+run `slice-route` r3), the revision slice on the frozen outline with its
+pins, pin order and outline held to the base slice by sign-off's `frozen`
+check (`SIGNOFF PASS slice_hd: 29 passed`, run `slice-hd` b), the top
+(`SIGNOFF PASS top: 29 passed`, run `top-route` r4,
+`runs/top_route/signoff_r4.txt`) and the revision top (`SIGNOFF PASS
+top_hd: 30 passed`, run `top-hd` h, `runs/top_hd/signoff_h.txt`), its pins,
+pin order, outline and clock tree held to run r4's by `frozen`; each
+recorded into `runs/signoff.csv`, with their hand-off views. Both revisions
+pass every own check, flat timing across the hierarchy and the final top's
+floorplan check with its 72 chains included (`runs/top_route/checks_r4.txt`,
+`runs/top_hd/checks_h.txt`), and `signoff/pending` is empty. The release
 bars (`signoff run --release`, each comparing its figures with
-`runs/signoff.csv`) pass at 7649e3b: `SIGNOFF PASS slice: 29 passed`,
+`runs/signoff.csv`) pass at 106746c: `SIGNOFF PASS slice: 29 passed`,
 `slice_hd: 30 passed`, `top: 30 passed` and `top_hd: 31 passed`
 (`runs/slice_route/release_r3.txt`, `runs/slice_hd/release_b.txt`,
-`runs/top_route/release_r3v.txt`, `runs/top_hd/release_g.txt`).
+`runs/top_route/release_r4.txt`, `runs/top_hd/release_h.txt`).
 
 The slices' views hold their setup values for an input without slew and
 driven from an ideal source, so the top's ECO keeps every slice input under
-60 ps, with a buffer on the nearest free sites beside the pin (worst 42.1 ps
-at SS on run r3v), and repairs paths into slice inputs to 10 ps more setup
+60 ps, with a buffer on the nearest free sites beside the pin (worst 44.5 ps
+at SS on run r4), and repairs paths into slice inputs to 10 ps more setup
 margin than the rest (run r3s's flat miss of 2.0 ps was 9.4 ps under
 sign-off's figure). It also moves port registers that sit over 30 ps after
 their clock's mean on the extracted clock up their leaf. Its setup step
 reads every endpoint under its limit: in release 1.0 it asked for at most
 200 paths and left out the revision's path into `u_slice4/scan_in[0]`,
-whose flat margin was 1.1 ps on run `top-hd` f and is 19.6 ps on run g
-(`runs/top_route.rst`, "Run r3v").
+whose flat margin was 1.1 ps on run `top-hd` f, 19.6 ps on run g and is
+28.5 ps (all scan paths) on run h (`runs/top_route.rst`, "Run r3v").
 
 Open, and weaknesses found:
 - The ECO's slew step is meant to buffer every pin over 90% of the slew
   limit (288 ps), but it takes its pins from the timer's list of pins over
-  the limit itself, so the 90% never applies. Run r3v signs off with four
-  pins between 288 and 320 ps at SS, the worst 317.8 ps on
-  `u_registers.g_slice[1].u_offset_gate.u_icg/ENA`, 2.2 ps under the limit
-  (`runs/top_route.rst`, "Run r3v"). The fix reruns both revisions' ECOs.
+  the limit itself, so the 90% never applies. Run r4 signs off with seven
+  cell pins between 288 and 320 ps at SS, the worst 313.3 ps on
+  `_38687_/B`, and run h with eight (`runs/top_route/slew_read_r4.txt`,
+  a read on sign-off's extraction). The fix reruns both revisions' ECOs.
+- The output port `scan_out[70]` leaves the top at 328.9 ps of slew at SS
+  on runs r4 and h (331.8 ps on its worse edge), over the 320 ps that the
+  cells are held to: its port driver stands beside `u_slice7`, 153 um from
+  the port. Sign-off's `electrical` check holds no output port to a slew
+  limit and the ECO does not look at ports, so neither fails on it. Four
+  other `scan_out` ports are between 150 and 253 ps (`runs/top_route.rst`,
+  "Run r4"). Found by the slew read; not mended.
 - Only the slice-input buffer step looks for free sites; the setup and hold
-  cells after it are left to the legalization (one delay cell of run r3v's
-  first pass found no room).
+  cells after it are left to the legalization. Two delay cells of run h's
+  first pass found no room; the release of the 676 placed cells around them
+  and the reroute left six setup misses into `u_registers.write_value`
+  (-41.7 ps at SS) and one slew violation, which the second pass repaired
+  (`runs/top_hd.rst`, "Run h").
 - Message numbers FLW 920, 930, 931, 940, 950 to 955 and 961 are each used
   in two files (tap cells and anchors; the slice's macro placement and the
   top's tree; the slice's timing script and the clock branches; scan
@@ -138,29 +156,28 @@ Open, and weaknesses found:
   EPOCH_TIME to a read in `t + 1`, while EPOCH_COUNT changes for `t + 2`.
   The interface promises only `t + 2`, so a read in `t + 1` can see the new
   words with the old count (found by reading the register block).
+- The top's global-route stage does not repeat on identical input. Rerun
+  on run r4's tree on the same machine with 8 threads (run `top-route`
+  r4g), its log matches run r4's line for line until the second
+  `detailed_placement` attempt of `legalize_changed` after the slew repair,
+  which fails on a different pair of cells; from there the timing repairs
+  differ (-24.1 against -65.3 ps after the first). The script gives the
+  placer the same cells in the same order, so the difference is the
+  placer's (`runs/top_route.rst`, "Run r4g"). This is also why run r4
+  departs from run r3, as far as the kept logs show. `make signoff`
+  rebuilds every result from the committed files, but a rebuild of the top
+  does not match a recorded run cell for cell, and its closure can differ
+  (run h's first ECO pass left six setup misses that run g's did not).
 - CI takes both slices only through placement. It holds both placed slices
-  to their floorplans and 8 chains (a cut chain fails the check) and runs `signoff run
-  --early` on all four levels, the revision slice as placed and the
-  revision top on its netlist. The routes, the ECOs, the full sign-off runs
-  and the own checks on the final databases are `make signoff`'s, which last
-  ran whole at 7649e3b. `.ci/run` passed at 86e6da9 in a fresh clone with an
-  empty HOME (18.3 min on a loaded machine, `runs/ci/ci_86e6da9.txt`). The
-  later commits change records and make `--chains` a required argument of
-  `scripts/check_floorplan.py` (every caller already passed it); that change
-  was rerun by hand on the placed slice, its cut-chain case and run r4's
-  final top, not through `.ci/run`.
-- The final top's floorplan check (`check-floorplan-final`, pin edges, the
-  middle channel, slice orientation, layers and 72 chains) and its planted
-  case (`own-bad-pins`) joined the own checks after that make, so no
-  `make signoff` has run them yet. By hand they pass and fail as they
-  should on the placed, routed and final base top of run `top-route` r4;
-  the revision top's final database was not reached (`runs/own_checks.rst`).
-- A clean make at 255c791 on a new machine (run `top-route` r4) does not
-  repeat run r3's database: its global route departs from r3's at the
-  timing repair, with the same scripts and 8 threads (cause not traced). Its
-  base top signs off (`SIGNOFF PASS top: 29 passed`, setup +13.0 ps, hold
-  +5.5 ps at FF); its own checks, revision top and release runs were not
-  reached, so the figures above stay those of runs r3v and g.
+  to their floorplans and 8 chains (a cut chain fails the check) and runs
+  `signoff run --early` on all four levels, the revision slice as placed
+  and the revision top on its netlist. The routes, the ECOs, the full
+  sign-off runs and the own checks on the final databases, the final top's
+  floorplan check on both revisions included, are `make signoff`'s, which
+  last ran whole in the make ended at 106746c. `.ci/run` passed at 106746c
+  in a fresh clone with an empty HOME (18.5 min, `runs/ci/ci_106746c.txt`);
+  the later commits change records, documents and the slew read under
+  `runs/top_route/`, which CI does not run.
 
 ## Tools
 
