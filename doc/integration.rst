@@ -104,8 +104,8 @@ The slice's timing models hold their setup and hold values for inputs
 driven with no slew (``flow/slice/views.tcl``). At SS the slice's path
 from ``scan_in[2]`` to its first register grows by 15.4 ps from 0 to 60 ps
 of input slew and by 73.4 ps at 292 ps (run ``slice-route`` r3). The top
-keeps every slice input under 60 ps at SS (its ECO, run ``top-route`` r3v:
-worst 42.1 ps), and flat timing measures what the models leave out: on run
+keeps every slice input under 60 ps at SS (its ECO, run ``top-route`` r4:
+worst 44.5 ps), and flat timing measures what the models leave out: on run
 r3s it read 9.4 ps less than sign-off on the worst path into a slice input.
 So the top's ECO repairs paths into slice inputs to 10 ps more setup margin
 than the rest (``TOP_ECO_PIN_SETUP_MARGIN``), and on run r4 flat timing

@@ -640,3 +640,6 @@ hold at the fast corner, and their DRC is the router's count.
      - +4.8 (FF)
      - 0
      - 0 (router)
+
+Cell counts include taps and end caps unless stated. The hold figures are
+before the clock tree and before hold repair.

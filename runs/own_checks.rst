@@ -9,18 +9,18 @@ chain. Each fails on a missing file, an unread line or a crash, and each was
 seen to fail on a bad input that the project keeps in ``tests/cases/``. The
 make targets are in ``scripts/checks.mk``, with the databases as variables.
 
-The figures below are from the clean clone's ``make -k -j2 signoff``,
-begun from an empty build at commit 255c791 and ended at 106746c: the slice
-of run ``slice-route`` r3 (rebuilt), the top of run ``top-route`` r4, the
-revision slice of run ``slice-hd`` b (rebuilt) and the revision top of run
-``top-hd`` h, on sign-off's netlists and extraction of each
-(``build/signoff_*``). The make ran ``own-checks`` and ``own-checks-bad``
-after the top's sign-off and ``hd-own-checks`` after the revision top's
+The figures below are from the clean clone's ``make -k -j2 signoff``, begun
+from an empty build at commit 255c791 and ended at 106746c: the slice of run
+``slice-route`` r3 (rebuilt), the top of run ``top-route`` r4, the revision
+slice of run ``slice-hd`` b (rebuilt) and the revision top of run ``top-hd``
+h, on sign-off's netlists and extraction of each (``build/signoff_*``). The
+make ran ``own-checks`` and ``own-checks-bad`` after the top's sign-off and
+``hd-own-checks`` after the revision top's
 (``runs/top_route/checks_r4.txt``, ``runs/top_hd/checks_h.txt``). The
 previous figures, of runs r3v and g at 7649e3b, are in
-``runs/top_route/checks_r3v.txt`` and ``runs/top_hd/checks_g.txt``. The sections after the table keep the
-earlier runs on which each check was written, each under the run that it
-read.
+``runs/top_route/checks_r3v.txt`` and ``runs/top_hd/checks_g.txt``. The
+sections after the table keep the earlier runs on which each check was
+written, each under the run that it read.
 
 .. list-table::
    :header-rows: 1

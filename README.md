@@ -32,12 +32,9 @@ a clean clone at that commit (3 h 15 min). It differs from release 1.0
 now reads every endpoint under its limit; the commits after it change
 records and documents only. Release notes: `doc/release_notes.rst`.
 
-Release 1.1's flow was rebuilt from an empty build on a new machine (runs
-`top-route` r4 and `top-hd` h). The slices repeat their runs; the tops do
-not: the global route's legalization does not repeat cell for cell, even
-on one machine (run `top-route` r4g, see the open items). Runs r4 and h sign off and pass every own check and
-the release bars, and are the delivered databases; the figures below are
-theirs.
+Release 1.1's flow, rebuilt from an empty build on a new machine, gives runs
+`top-route` r4 and `top-hd` h, the delivered databases; the figures below
+are theirs.
 
 ## Targets and results
 
@@ -45,14 +42,14 @@ The figures come from one clean clone (`build/` linked to an empty folder
 when it was made) and its `make -k -j2 signoff`, begun at commit 255c791 and
 ended at 106746c, whose content stamps rerun a stage whenever its inputs
 change; no stamped input changed between the two commits. The make built
-every level from the checkout: the slice (run `slice-route` r3, rebuilt
-with every figure that sign-off records unchanged), the revision slice (run
+every level from the checkout: the slice (run `slice-route` r3, rebuilt with
+every figure that sign-off records unchanged), the revision slice (run
 `slice-hd` b, likewise), the top (run `top-route` r4) and the revision top
-(run `top-hd` h, functional and timing ECOs on run r4's database). It
-signed off all four levels and ran the own checks of both revisions, all
-passing. It ran in two parts: 5 h 30 min until it was stopped during the
-revision top's ECO, then 2 h 22 min resumed on the same build. The run
-table is in `runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
+(run `top-hd` h, functional and timing ECOs on run r4's database). It signed
+off all four levels and ran the own checks of both revisions, all passing.
+It ran in two parts: 5 h 30 min until it was stopped during the revision
+top's ECO, then 2 h 22 min resumed on the same build. The run table is in
+`runs/index.rst` and sign-off's figures in `runs/signoff.csv`. The RTL is
 frozen at commit f644ea2; the revision's RTL is `eco/hd/rtl.patch`.
 
 | target | specification | base | high-dynamics | run or check |
@@ -108,8 +105,9 @@ sign-off's figure). It also moves port registers that sit over 30 ps after
 their clock's mean on the extracted clock up their leaf. Its setup step
 reads every endpoint under its limit: in release 1.0 it asked for at most
 200 paths and left out the revision's path into `u_slice4/scan_in[0]`,
-whose flat margin was 1.1 ps on run `top-hd` f, 19.6 ps on run g and is
-28.5 ps (all scan paths) on run h (`runs/top_route.rst`, "Run r3v").
+whose flat margin was 1.1 ps on run `top-hd` f and 19.6 ps on run g; on
+run h every scan path has at least 28.5 ps (`runs/top_route.rst`, "Run
+r3v").
 
 Open, and weaknesses found:
 - The ECO's slew step is meant to buffer every pin over 90% of the slew
@@ -156,18 +154,19 @@ Open, and weaknesses found:
   EPOCH_TIME to a read in `t + 1`, while EPOCH_COUNT changes for `t + 2`.
   The interface promises only `t + 2`, so a read in `t + 1` can see the new
   words with the old count (found by reading the register block).
-- The top's global-route stage does not repeat on identical input. Rerun
-  on run r4's tree on the same machine with 8 threads (run `top-route`
-  r4g), its log matches run r4's line for line until the second
+- The top's global-route stage does not repeat on identical input. Rerun on
+  run r4's tree on the same machine with 8 threads (run `top-route` r4g),
+  its log matches run r4's line for line until the second
   `detailed_placement` attempt of `legalize_changed` after the slew repair,
   which fails on a different pair of cells; from there the timing repairs
   differ (-24.1 against -65.3 ps after the first). The script gives the
-  placer the same cells in the same order, so the difference is the
-  placer's (`runs/top_route.rst`, "Run r4g"). This is also why run r4
-  departs from run r3, as far as the kept logs show. `make signoff`
-  rebuilds every result from the committed files, but a rebuild of the top
-  does not match a recorded run cell for cell, and its closure can differ
-  (run h's first ECO pass left six setup misses that run g's did not).
+  placer the same cells in the same order, so the difference arises inside
+  the placer (`runs/top_route.rst`, "Run r4g"). Run r4's departure from run
+  r3 is likely of the same kind, but run r3's log is not kept. `make
+  signoff` rebuilds every result from the committed files, but a rebuild of
+  the top does not match a recorded run cell for cell, and its closure can
+  differ (run h's first ECO pass left six setup misses that run g's did
+  not).
 - CI takes both slices only through placement. It holds both placed slices
   to their floorplans and 8 chains (a cut chain fails the check) and runs
   `signoff run --early` on all four levels, the revision slice as placed
