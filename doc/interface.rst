@@ -280,20 +280,26 @@ time (see :doc:`spec`), provided that its first beat leaves the dispatcher by
    * - entry freed by a SLICE record taking effect at ``V``
      - held eight cycles longer, the next record can leave from ``V + 14``
    * - entry freed by a NAV record that moves into staging in cycle ``M``
+       (see :doc:`spec`)
      - the next record can leave from ``M + 6``
    * - two entries of one slice freed in one cycle
      - the second credit follows one cycle later
 
-No record is late if the host keeps four rules. Records are sent in order of
+No record is late if the host keeps six rules. Records are sent in order of
 their visit ``V`` (not of apply time), each accepted at least 40 cycles before
-its visit. At most four records for one slice have their visits within any 64
-consecutive cycles, so the slice has a credit when each record is released.
-For any ``n`` consecutive records, the last visit is at least ``4(n - 8)``
-cycles after the first, because the dispatcher sends one record per four
-cycles and a record's window is ``V - 40`` to ``V - 12``. An OFFSET write
-takes the bus and an entry as a SLICE record does, so a host that writes
-OFFSET while records are queued counts it in both bounds at the channel-0
-visit at which it takes effect.
+its visit. A slice gets at most one record other than NAV per channel and
+visit, a SLICE record counting for channel 0. At most four records for one
+slice have their visits within any 64 consecutive cycles, so the slice has a
+credit when each record is released. Both halves of a navigation word are sent
+for one visit, and the visits of consecutive NAV words of one slice are at
+least 3 cycles apart, because a word that waited behind the staged one is
+written no earlier than 3 cycles after that word's slot. For any ``n``
+consecutive records, the last visit is at least ``4(n - 8)`` cycles after the
+first, because the dispatcher sends one record per four cycles and a record's
+window is ``V - 40`` to ``V - 12``. An OFFSET write takes the bus and an entry
+as a SLICE record does, so a host that writes OFFSET while records are queued
+counts it in these rules as a SLICE record at the channel-0 visit at which it
+takes effect.
 
 The scenario FIFO holds 4 records. After every slice has granted,
 ``s_axis_scn_tready`` is high exactly when fewer than four accepted records

@@ -378,12 +378,16 @@ and its credit is returned then. A NAV record for a different word while the
 staging register holds one half discards that half (status bit 2) and takes
 its place. A half for the same half of the staged word also replaces it
 (status bit 2). While the staging register holds a complete word, later NAV
-records stay in their entries. Counted from the cycle ``t`` in which a NAV
-record's first beat leaves the dispatcher, the half is in staging from
-``t + 8`` when the staging register holds no complete word. A complete word
-is written in the first visit slot of its channel at or after ``t + 6``,
-where ``t`` is that of the half that completed it (that visit skips its
-navigation read and keeps its next data bit), so the staging register empties
+records stay in their entries. A NAV record whose first beat leaves the
+dispatcher in cycle ``t`` moves into staging in cycle ``M = t + 7`` when the
+staging register holds no complete word, and is in staging from ``M + 1``. A
+complete word written in slot ``V_w`` holds the staging register up to
+``V_w + 2``, so the halves that waited behind it move in one a cycle, oldest
+first, from ``M = V_w + 3``. A complete word is written in the first visit slot
+of its channel at or after ``M - 1``, where ``M`` is that of the half that
+completed it (that visit skips its navigation read and keeps its next data
+bit): at or after ``t + 6`` for a half that did not wait, and at or after
+``V_w + 3`` for a word whose two halves waited. So the staging register empties
 within 65 cycles. Reads see the new word from the following visit.
 
 A slice frees an entry when its record takes effect (a SLICE record eight
