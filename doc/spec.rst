@@ -372,23 +372,20 @@ sets the offset word. The host writes 0 in that field, so that the scheduler
 computes ``V`` for channel 0.
 
 A NAV record carries half of a navigation word. It does not wait for a visit.
-It moves into the slice's staging register as soon as the staging register is
-empty or holds the other half of the same word (same channel and word index),
-and its credit is returned then. A NAV record for a different word while the
-staging register holds one half discards that half (status bit 2) and takes
-its place. A half for the same half of the staged word also replaces it
-(status bit 2). While the staging register holds a complete word, later NAV
-records stay in their entries. A NAV record whose first beat leaves the
-dispatcher in cycle ``t`` moves into staging in cycle ``M = t + 7`` when the
-staging register holds no complete word, and is in staging from ``M + 1``. A
-complete word written in slot ``V_w`` holds the staging register up to
-``V_w + 2``, so the halves that waited behind it move in one a cycle, oldest
-first, from ``M = V_w + 3``. A complete word is written in the first visit slot
-of its channel at or after ``M - 1``, where ``M`` is that of the half that
-completed it (that visit skips its navigation read and keeps its next data
-bit): at or after ``t + 6`` for a half that did not wait, and at or after
-``V_w + 3`` for a word whose two halves waited. So the staging register empties
-within 65 cycles. Reads see the new word from the following visit.
+NAV records of a slice move into the slice's staging register one a cycle,
+oldest first, and a record's credit is returned when it moves. A NAV record
+whose first beat leaves the dispatcher in cycle ``t`` moves in the first cycle
+``M`` at or after ``t + 7`` that follows the move of every older NAV record of
+the slice and in which the staging register holds no complete word. It is in
+staging from ``M + 1``. A half that meets the other half of the same word (same
+channel and word index) completes the word. A half for a different word, or for
+the same half of the staged word, discards the staged half (status bit 2) and
+takes its place. A complete word is held from the cycle after the move that
+completes it up to ``V_w + 2``, where ``V_w`` is the slot in which it is
+written: the first visit slot of its channel at or after ``M - 1`` of the half
+that completed it (``t + 6`` at the earliest; that visit skips its navigation
+read and keeps its next data bit). So the staging register empties within 65
+cycles. Reads see the new word from the following visit.
 
 A slice frees an entry when its record takes effect (a SLICE record eight
 cycles later) or moves to staging, and pulses ``upd_credit`` once for each
